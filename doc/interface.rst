@@ -490,32 +490,32 @@ Group registers (block 0 to 7, and 15 for writes)
      - RO
      - 0
      - dropped as aborted after taking a slot
-   * - 0x0100 + 0x10 c
+   * - 0x0400 + 0x10 c
      - ``CAP[c]``
      - RW
      - 80
      - [6:0] packets that channel c may hold
-   * - 0x0104 + 0x10 c
+   * - 0x0404 + 0x10 c
      - ``RATE[c]``
      - RW
      - 0
      - [15:0] tokens added at each master-time step
-   * - 0x0108 + 0x10 c
+   * - 0x0408 + 0x10 c
      - ``DEPTH[c]``
      - RW
      - 0
      - [23:0] most tokens
-   * - 0x010C + 0x10 c
+   * - 0x040C + 0x10 c
      - ``QUEUE[c]``
      - RO
      - 0
      - [6:0] packets counted against the cap (linked or arriving)
-   * - 0x0200 + 4 c
+   * - 0x0800 + 4 c
      - ``ENQUEUED[c]``
      - RO
      - 0
      - packets linked to channel c
-   * - 0x0300 + 4 c
+   * - 0x0C00 + 4 c
      - ``TOKENS[c]``
      - RO
      - 0

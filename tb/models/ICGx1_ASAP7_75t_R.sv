@@ -1,0 +1,18 @@
+// Simulation model of the kit clock gate: enable latched while CLK is low.
+module ICGx1_ASAP7_75t_R (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK)
+      open_q = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
