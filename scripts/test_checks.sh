@@ -1,0 +1,83 @@
+#!/bin/bash
+set -uo pipefail
+
+if [ $# -lt 2 ]; then
+    echo "usage: scripts/test_checks.sh PLACED.def LIBERTY..., run by make test-checks"
+    exit 2
+fi
+good=$1
+shift
+libs=("$@")
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failed=0
+passed=0
+
+expect() {
+    local name=$1 want=$2 log=$3
+    shift 3
+    "$@" > "$log" 2>&1
+    local got=$?
+    if [ "$got" -ne "$want" ]; then
+        echo "FAIL $name: exit $got, expected $want"
+        tail -5 "$log"
+        failed=$((failed + 1))
+        return 1
+    fi
+    echo "PASS $name: exit $got"
+    passed=$((passed + 1))
+}
+
+must_say() {
+    local name=$1 log=$2 text=$3
+    if ! grep -qF -- "$text" "$log"; then
+        echo "FAIL $name: no line with '$text'"
+        failed=$((failed + 1))
+    fi
+}
+
+# FLOORPLAN CHECK
+FAULT_SOURCE=$good FAULT_TARGET=$work/bad.def \
+    openroad -exit -no_init tests/cases/floorplan_faults.tcl > "$work/faults.log" 2>&1 || {
+    echo "FAIL floorplan faults: the bad input could not be made"
+    tail -5 "$work/faults.log"
+    exit 1
+}
+export CHECK_LEVEL=service_group
+CHECK_LAYOUT=$good expect "floorplan check, good layout" 0 "$work/good.log" \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+CHECK_LAYOUT=$work/bad.def expect "floorplan check, bad layout" 1 "$work/bad.log" \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+for text in "is MY MY, not MY R0" "lies in the keep-out of" "port eg_valid is not on the right edge" \
+            "', not scan_out" "scan flops are in no chain" "supply shapes above M6"; do
+    must_say "floorplan check, bad layout" "$work/bad.log" "$text"
+done
+CHECK_LAYOUT=$work/missing.def expect "floorplan check, missing layout" 2 "$work/missing.log" \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# STAGE CHECKS
+# PNR_EXE runs a layout script, as the flow does.
+for fault in unmatched unconstrained macro supply; do
+    STAGE_FAULT=$fault expect "stage check, $fault" 1 "$work/stage_$fault.log" \
+        $PNR_EXE -exit tests/cases/stage_faults.tcl
+    if grep -q "STAGE FAULT NOT FOUND" "$work/stage_$fault.log"; then
+        echo "FAIL stage check, $fault: the fault passed the checks"
+        failed=$((failed + 1))
+    fi
+done
+must_say "stage check, unmatched" "$work/stage_unmatched.log" "matches nothing"
+must_say "stage check, unconstrained" "$work/stage_unconstrained.log" "unconstrained endpoint"
+must_say "stage check, macro" "$work/stage_macro.log" "overlap"
+must_say "stage check, supply" "$work/stage_supply.log" "is not on a supply net"
+
+# SLVT SHARE
+expect "SLVT share, good layout" 0 "$work/share.log" \
+    python3 scripts/cell_share.py --def "$good" --limit-slvt 25 "${libs[@]}"
+expect "SLVT share, bad netlist" 1 "$work/heavy.log" \
+    python3 scripts/cell_share.py --netlist tests/cases/slvt_heavy.v --limit-slvt 25 "${libs[@]}"
+must_say "SLVT share, bad netlist" "$work/heavy.log" "SLVT share percent    75.0"
+expect "SLVT share, missing netlist" 2 "$work/absent.log" \
+    python3 scripts/cell_share.py --netlist "$work/absent.v" --limit-slvt 25 "${libs[@]}"
+
+echo "$passed passed, $failed failed"
+exit $((failed > 0))
