@@ -550,8 +550,9 @@ handshake that was visible at the ports before the reset completes or is answere
      - ports during it
      - after it
    * - ``rst_n`` low
-     - From the third ``clk`` edge after the fall, ``ingN_ready`` and ``egN_valid`` are low,
-       and the bridge holds ``awready``, ``wready`` and ``arready`` low from the first
+     - From the third ``clk`` edge after the fall, ``ingN_ready`` is low. The groups take
+       the reset two register stages later, with the bus, so ``egN_valid`` is low from the
+       fifth edge. The bridge holds ``awready``, ``wready`` and ``arready`` low from the first
        ``aclk`` edge that sees it. Packets inside the block are lost. An access whose
        address was accepted before gets SLVERR (and ``rdata`` 0). ``bvalid`` and ``rvalid``
        still work, since the register interface is not in reset.
@@ -562,7 +563,8 @@ handshake that was visible at the ports before the reset completes or is answere
        at the bridge; a table command waits until its group is done, and its response
        with it.
    * - ``aresetn`` low
-     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. The core
+     - From the third ``aclk`` edge after the fall, ``awready``, ``wready``, ``arready``,
+       ``bvalid`` and ``rvalid`` are low. The core
        runs on, and packet traffic is not touched.
      - The bridge accepts nothing until an access that was on its way inside the block when
        the reset came has finished. A write among them still takes effect, and its response

@@ -186,11 +186,11 @@ module egress
 
   // ASSERTIONS
   // Word 1 follows word 0 after exactly three cycles with valid low.
-  a_word_1_waits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_1_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(word_0_taken, 1) || $past(word_0_taken, 2) || $past(word_0_taken, 3) |-> !eg_valid);
-  a_word_1_offered: assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_1_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(word_0_taken, 4) |-> eg_valid && !eg_sop);
-  a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid |-> queue_count != 2'd2);
 
 endmodule

@@ -129,10 +129,10 @@ module pacer
   end
 
   // ASSERTIONS
-  a_pick_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pick_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant_valid |-> queued[grant_channel] && grant_slot == head[grant_channel]
                     && tokens[grant_channel] >= COST);
-  a_tokens_cover_pick: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tokens_cover_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pick_valid |-> tokens[pick_channel] >= COST);
 
 endmodule

@@ -370,7 +370,7 @@ module ring_stop
   end
 
   // ASSERTIONS
-  a_one_flit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_flit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state != IDLE |-> !in_q.valid);
 
 endmodule

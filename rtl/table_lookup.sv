@@ -209,7 +209,7 @@ module table_lookup
   end
 
   // ASSERTIONS
-  a_command_outside_lookup: assert property (@(posedge clk) disable iff (!rst_n)
+  a_command_outside_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     command_go |-> !lookup_read && !header_6 && !(stage_valid && sop_7));
 
 endmodule
