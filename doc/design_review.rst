@@ -1,0 +1,155 @@
+Froghopper-TSR design review
+============================
+
+The plan was read against the requirements before design work started, in passes that
+each worked concrete cases through one kind of fault: ordinary operation, limits and mode
+changes, and budgets. A second reading of the plan added cases 12 to 17. Each row gives the
+failing case as it stood in the plan, its severity, what was changed, and the bench run or
+layout run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Both ports start a packet in the same cycle. Both headers sit in skid buffers, and
+       port 1's header waits while port 0 owns the bus, reaching bank 0 in cycle 20 against
+       the 12-cycle limit.
+     - high
+     - The merge grants before acceptance. A sop beat is taken only once its port holds
+       the next bus slot, and the slot passes on at the owner's twelfth beat.
+     - ``latency``, ``workload``; latency assertions in the RTL
+   * - 2
+     - A channel holds only slot 17. In one cycle a new packet is linked behind it and the
+       pacer takes slot 17, reading the old next pointer. The new slot is lost and a free
+       slot is sent, then handed out twice.
+     - high
+     - When the only packet of a channel is taken in the cycle that a new one is linked,
+       the new slot becomes the head. The free list is an 80-bit vector.
+     - ``pacer``, ``random``
+   * - 3
+     - The table has no write mask. A software write clears an entry, and the write-back of
+       a lookup of the same set one cycle later restores it. A lookup between the two
+       halves of a 64-bit write matches a half-new entry.
+     - medium
+     - The group stages the whole entry and writes it at once, never while a lookup is
+       between its read and its write-back.
+     - ``table``
+   * - 4
+     - An adaptation-only packet between two payload packets gets output counters 3, 4, 5
+       instead of 3, 3, 4, which a receiver reads as a lost packet.
+     - high
+     - The output counter advances only with payload. A payload packet that repeats the
+       last input counter is a duplicate and repeats the output counter.
+     - ``pcr``
+   * - 5
+     - ``rst_n`` alone: the idle bridge raises ``arready`` while the ring is in reset, and
+       ``rvalid`` never rises. ``aresetn`` alone during a group 7 read: the bridge takes a
+       group 0 read and returns the old response as its data.
+     - high
+     - The bridge sees the core reset, holds its readies low and ends a cut-off access
+       with SLVERR. After ``aresetn`` it waits for the old ring access and drops its
+       response.
+     - ``core_reset``, ``axi_reset``
+   * - 6
+     - ``rst_n`` falls just before an edge while beat 5 is offered. Ready is still high, so
+       the beat is taken and lost in the same reset.
+     - high
+     - Every ready and valid output is gated by the synchronized reset. With case 13 the
+       reset is taken on a clock edge, and no port takes a transfer from that edge on.
+     - ``core_reset``
+   * - 7
+     - After power-on the table's valid bits are unknown, so the first hit is unknown and
+       the pacer and egress valid go unknown. Registers behind gated clocks are never
+       clocked during reset.
+     - high
+     - After ``rst_n`` every group writes 0 to all 256 sets of both ways, with ingress
+       ready low until it ends. Every clock gate's enable includes the reset.
+     - ``core_reset``; four-state reset simulation (not built yet)
+   * - 8
+     - Each group counted master time itself. A group leaving reset one cycle late sees a
+       residence of 2^32 - 1 ticks for a packet stamped just before, and moves its PCR by
+       about 419 s.
+     - high
+     - The bus carries the master time in every cycle that is not a header beat, and no
+       group keeps its own count.
+     - ``core_reset``, ``pcr``
+   * - 9
+     - About 1.4 W/mm2 fed at one point per bump every 50 um gives about 2.3% drop at the
+       top against a 2% share, while the group uses 0.2% of its 1%.
+     - medium
+     - Bumps are points on the M9 straps under their pads, and the 3% is shared as 0.5% in
+       the group and 2.5% at the top.
+     - static drop at both levels (not run yet)
+   * - 10
+     - The top's ``clk`` registers are late by the groups' insertion delay, about 350 ps,
+       while the small ``aclk`` tree arrives near 70 ps. Hold between bridge and ring
+       misses by about 200 ps on some 80 bits.
+     - medium
+     - The ``aclk`` tree is given the insertion delay of the top's ``clk`` registers.
+     - flat timing at both corners (not run yet)
+   * - 11
+     - With eight 111 um groups and 6 um channels in 930 um, group 0's ring input lies on
+       the die edge, and the ring master at mid-height cannot reach it: the top has no
+       horizontal layer above the groups.
+     - medium
+     - Strips of about 8 um north and south of the column hold the ring's end registers,
+       and the die grows to about 192 x 950 um.
+     - floorplan check; flat timing of the ring ports (not run yet)
+   * - 12
+     - A short packet on a busy port: sop, then eop on beat 5, then a new sop. Ownership
+       lasts to beat 12 and the grant moves only then, so the port waits for a grant that
+       needs six beats it cannot send, and both ports stop until reset.
+     - high
+     - A packet ends at its last beat, whatever ends it: an early eop, a missing eop at
+       beat 11, or a sop inside a packet, which ends it as an aborted beat. The next sop is
+       granted no sooner than 12 cycles after the previous one, and beats between packets
+       are discarded.
+     - ``malformed``
+   * - 13
+     - Asynchronous assertion of ``rst_n`` pulls ``awready`` low between ``aclk`` edges.
+       The fabric, 1,070 ps away, has already sampled it high and counts its address as
+       taken, and the bridge never answers. A fall inside the setup window of the bridge's
+       registers can also corrupt its state.
+     - high
+     - Both edges of each reset are synchronized to its clock, so readies and valids
+       change only on edges, and every handshake seen at the ports is answered. The
+       specification requires eight cycles of low reset, so ``aclk`` always sees the core
+       reset.
+     - ``core_reset``
+   * - 14
+     - Software writes an entry right after ``rst_n``. The write lands while the group is
+       still clearing its table, and the clearing erases it some cycles later, with an OKAY
+       response.
+     - high
+     - A table command waits until its group has cleared the table, and so does its
+       response.
+     - ``table`` (command to the last set in the first cycle after reset)
+   * - 15
+     - Packet A's header is checked in cycle 7 and linked in cycle 19. Packet B, 12 cycles
+       later, is checked against counts that leave A out: with a cap of 1 both pass, and a
+       missed packet A still holds the last slot, so B is dropped as full.
+     - high
+     - A hit takes its slot and raises its channel's count at the header check, a miss
+       takes neither, and an abort returns both, seen by a check in the same cycle.
+     - ``buffer``
+   * - 16
+     - Software points an output PID at a new source and writes any last input counter.
+       If the new source's first counter equals it, the first packet is taken for a
+       duplicate and repeats the output counter.
+     - medium
+     - The entry carries a known bit. Software writes it 0, the first payload packet sets
+       it, and duplicates are detected only while it is set.
+     - ``pcr``
+   * - 17
+     - PCR is corrected when egress reads the packet, and the link then stalls. A stall of
+       2,000 cycles leaves the PCR about 53 counts of 27 MHz low, which shows as jitter.
+     - medium
+     - Residence ends when word 0 is accepted. Word 1 waits for the correction of the count
+       at that moment.
+     - ``pcr``, ``backpressure``

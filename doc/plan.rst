@@ -1,0 +1,380 @@
+Froghopper-TSR plan
+===================
+
+Froghopper-TSR is the transport stream router of a cable edge-QAM chip. Two IP video front
+ends deliver 188-byte transport packets, and eight QAM service groups of ``CHANNELS``
+channels each take the packets that their tables select. The block is hardened in ASAP7 at
+1.024 GHz as one top level, ``froghopper_tsr``, and one partition, ``service_group``, placed
+eight times as ``u_group_0`` to ``u_group_7`` from north to south.
+
+What is seen at the ports and in the registers is specified in the interface document
+(Froghopper-TSR interface). This plan gives the structure, the sizes and margins behind it,
+the floorplan and the clocking.
+
+Data flow
+---------
+
+The top checks each ingress packet, hashes its tag and PID, stamps its arrival with the
+master-time count and merges the two links packet by packet onto one bus of 172 bits
+(``valid``, ``sop``, ``eop``, ``abort``, ``data[127:0]``, ``hash[7:0]``, ``time[31:0]``).
+The bus runs from one source register at the middle of the west strip to a tap register
+beside each group, so every group sees it in the same cycle.
+
+Each group looks the packet up in its two-way table, stores hits in an 80-slot shared
+buffer with one queue per channel, paces the channels with token buckets and sends packets
+on its egress link with the PCR corrected for the time spent inside.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``ingress_port`` (two)
+     - beat register, framing, sync check, tag and PID, arrival stamp, port counters
+   * - ``ingress_merge``
+     - packet-by-packet round robin, granted before acceptance, one sop every 12 cycles
+       at most, hash
+   * - ``master_time``
+     - 32-bit count of ``mclk_sync`` rising edges
+   * - ``bus_spine``
+     - source register set and eight tap register sets; also carries the core reset and
+       collects the groups' ``bus_ready``
+   * - ``axi_bridge``
+     - AXI4-Lite slave on ``aclk``, one transaction at a time
+   * - ``ring_master``
+     - top registers, and the register ring through the eight groups
+   * - ``reset_sync``
+     - one for each clock, both edges synchronized
+   * - ``clock_gate``
+     - wrapper around ``ICGx1_ASAP7_75t_R``
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``bus_capture``
+     - registers the bus at the boundary, keeps the current master time
+   * - ``table_lookup``
+     - two ways of 256 x 64 bits, read, compare, write-back, table sweep after reset
+   * - ``buffer_manager``
+     - free-slot vector, next-slot array, per-channel head, tail, count and cap
+   * - ``buffer_banks``
+     - four banks of 256 x 128 bits, writes first
+   * - ``pacer``
+     - token bucket per channel, round-robin pick of a channel and its head slot in one cycle
+   * - ``egress``
+     - 12 beats to 47 words, PCR correction
+   * - ``ring_stop``
+     - group registers, table commands, counters
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+   * - bus
+     - ``bus_valid``, ``bus_sop``, ``bus_eop``, ``bus_abort``, ``bus_data[127:0]``,
+       ``bus_hash[7:0]``, ``bus_time[31:0]``, ``bus_ready``
+     - west
+   * - clock, reset, test
+     - ``clk``, ``rst_n`` (synchronous, from the top), ``scan_en``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - west
+   * - ring
+     - ``ring_in_flit[53:0]``
+     - north
+   * - ring
+     - ``ring_out_flit[53:0]``
+     - south, at the same x as ``ring_in_flit``
+   * - egress
+     - ``eg_valid``, ``eg_ready``, ``eg_sop``, ``eg_eop``, ``eg_channel[CW-1:0]``,
+       ``eg_data[31:0]``
+     - east
+
+The ring flit holds ``valid``, ``write``, ``group[3:0]``, ``addr[15:2]``, ``data[31:0]``,
+``done`` and ``error``. Exactly one flit is on the ring at a time. A stop answers a flit
+whose ``group`` is 0, takes a write whose ``group`` is 15, and passes any other flit on with
+``group`` one lower, so no group needs to know its own number.
+
+Latency of the header beat
+--------------------------
+
+Cycles after the edge at which the header beat is accepted at ingress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - ingress register, sync check, tag and PID
+   * - 2
+     - hash, stamp, merge
+   * - 3
+     - spine source register
+   * - 4
+     - tap register beside each group
+   * - 5
+     - group bus register, table address
+   * - 6
+     - both ways read (218 ps), compare, hit registered
+   * - 7
+     - cap and free-slot check, counter update, header rewrite
+   * - 8
+     - header beat written to bank 0
+
+The limit is 12 cycles, equal in all groups. Every group has the same stages, and a header
+is accepted only once it has the bus, so the figure is 8 in every group with any load on
+the other port. The four spare cycles are kept for one more spine stage, should the long
+spine wire miss, and one more compare stage.
+
+The bus takes one packet in 12 cycles, and a group makes one decision per packet, so each
+group must take a lookup every 12 cycles with its write-back. A table command from software
+waits for a cycle in which no lookup is between its read and its write-back. With one
+lookup taking cycles 5 to 7 of every 12, at least eight cycles in twelve are free, so a
+command waits at most four cycles.
+
+Main sizes
+----------
+
+Partition
+~~~~~~~~~
+
+The estimate is 23,000 cells at about 0.13 um2 a cell, so 3,000 um2 of cells. The macros
+take 7,022 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - table way 0 and 1
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - buffer banks 0 to 3
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+
+At 54% utilization, cells and macros over the core, the core is (3,000 + 7,022) / 0.54 =
+18,560 um2. At 1.5 to 1 it is 167 um wide and 111 um tall, which is 412 rows of 0.27 um.
+The outline is fixed at RTL freeze from the first synthesis' cell area.
+
+The packet buffer needs 80 slots of 12 beats, 960 beats in four banks of 256 words: beat b
+of slot s is in bank b mod 4 at word 3s + b/4, so the highest word is 3 x 79 + 2 = 239.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - size
+     - contents
+   * - west
+     - about 20 um wide
+     - ingress ports, merge, spine source, bridge, ring master at mid-height, tap
+       registers beside each group
+   * - group column
+     - 167 um wide, 8 x 111 um plus 7 channels
+     - ``u_group_0`` to ``u_group_7``, all R0, north to south
+   * - channels
+     - at most 10 um (the specification's limit), 6 um planned
+     - ring wires between neighbours, repeaters, top straps
+   * - east
+     - about 5 um wide
+     - egress port buffers
+   * - north and south
+     - about 8 um tall
+     - the ring's end registers
+
+The die is then about 20 + 167 + 5 = 192 um wide and 8 x 111 + 7 x 6 + 2 x 8 = 946 um
+tall, so about 192 x 950 um.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+- Macros sit flush with the north edge. The two table ways stand in one column at the west,
+  near the bus pins. The four banks sit in the middle as two mirrored pairs, ``MY`` beside
+  ``R0``, so each pair's pins face one shared channel.
+- Logic rows fill the south band (about 27 um under the 84 um macros) and the east part,
+  where the pacer and egress sit near the egress pins.
+- The channels in front of macro pins hold about five hold buffers for each pin, since the
+  macros need about 50 ps of hold at every corner.
+- Pins follow the data: bus, clock, reset and scan on the west, egress on the east,
+  ``ring_in_flit`` on the north and ``ring_out_flit`` on the south at the same x, so that
+  neighbouring groups join straight across the channel.
+- Routing uses M1 to M6. Power: M1 and M2 follow-pins, M5 and M6 straps, supply pins on
+  M6. The straps cross the macros and join their M4 rails.
+
+Top
+~~~
+
+- The eight groups stand in one unmirrored column on the east side, all R0, with channels
+  of at most 10 um.
+- Ingress, AXI, sync, reset and test pins are on the west edge, ingress centred at
+  mid-height. Each group's egress pins are on the east edge level with it.
+- The top routes to M7. M7 straps run over the whole die and join the groups' M6 pins, and
+  M8 and M9 form the mesh, fed at the bumps.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``clk``
+     - 0.9765625 ns (1.024 GHz, 100 times the master clock)
+     - west edge, mid-height
+     - every core register, the groups
+   * - ``aclk``
+     - 1.953125 ns (512 MHz)
+     - west edge, beside ``clk``; divided outside, rising edges aligned with every other
+       ``clk`` rising edge
+     - the bridge only
+   * - both, mode ``shift``
+     - 10 ns
+     -
+     - scan shift
+
+- The top's tree reaches each group's clock pin earlier than the top's own registers by
+  the group's insertion delay, so the tap registers and the group's registers see one edge.
+- ``aclk`` gets the same insertion delay as the top's ``clk`` registers, so the paths
+  between bridge and ring master need no hold padding. They are timed as synchronous, since
+  the clocks are related, and their skew is reported in the flat run.
+- The spine's farthest tap is about 420 um from the source. With repeaters on M5 and M7
+  that path takes about 580 ps of the 977 ps period at SS. The centre taps see early data,
+  so their hold is repaired there.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+All figures at SS, 0.63 V, 100 C, with 5% OCV on cells and nets, 10% on the SRAMs (whose
+views are typical only), 30 ps setup and 8 ps hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - table read to hit register
+     - 218 ps access x 1.1 + compare of 29 bits and a 2-way select, about 510 ps
+   * - buffer read to PCR adder
+     - SRAM output registered first, then two stages of constant multiplies and adds
+   * - spine source to farthest tap
+     - about 580 ps
+   * - pacer pick
+     - eligibility registered, one round-robin priority encode over ``CHANNELS`` and a head
+       slot lookup, in one cycle
+
+Port budgets
+~~~~~~~~~~~~
+
+Top level, from the specification (in ps, against the mean clock arrival at the port
+registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - input delay
+     - output delay
+   * - ``ing0_*``, ``ing1_*``
+     - clk
+     - 390
+     - 390
+   * - ``eg*``
+     - clk
+     - 440
+     - 440
+   * - ``s_axi_*``
+     - aclk
+     - 1,070
+     - 1,070
+   * - ``mclk_sync``
+     - clk
+     - 490
+     -
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, in both
+modes. The resets are asynchronous and bounded by a maximum delay into their
+synchronizers. The partition's budgets are given with its constraints.
+
+Resets
+------
+
+Each reset is synchronized to its own clock on both edges by two plain flip-flops, so
+a reset takes effect, and ends, on a clock edge. The plan asked for asynchronous assertion;
+we synchronize the falling edge as well, because a ready that falls between edges reaches
+a distant master after it has already sampled it high (see the design review). No port
+takes a transfer while the logic behind it is in reset: every ready and valid output is
+gated by its domain's synchronized reset.
+
+- ``rst_n`` alone: the whole core domain, all groups included, returns to idle with empty
+  queues. Each group then writes 0 to all 256 sets of both ways (256 cycles) and keeps its
+  part of the ingress ready low until this sweep ends. Table commands wait for the sweep.
+  The bridge sees the core reset (the clocks are related), holds its readies low while it
+  lasts, and ends an access that it cut off with SLVERR.
+- ``aresetn`` alone: the bridge returns to idle and accepts nothing until any ring access
+  from before the reset has come back. A write already on the ring still lands, and its
+  response is dropped.
+- Every clock gate's enable includes its domain's reset, so gated registers are clocked
+  while reset is held.
+- With ``test_mode`` high the synchronizers are bypassed.
+
+Power
+-----
+
+- Partition: M1 and M2 follow-pins, M5 and M6 straps, supply pins on M6.
+- Top: M7 straps over the whole die joining the groups' M6 pins, M8 and M9 mesh. We
+  assume one VDD and one VSS bump in every 50 x 50 um of the die, each entered as points on
+  the M9 straps under its 16 um pad.
+- The static drop limit of 3% per rail is shared out as 0.5% in the partition, which is
+  fed over its M6 pins across its whole area, and 2.5% at the top. The drops add, since
+  the partition's pins sit at the top grid's local voltage. SRAM power is taken as 2 mW for
+  each 256 x 64 and 3.5 mW for each 256 x 128 macro (estimates).
+
+Scan and test
+-------------
+
+- Full scan with ``SDFHx*`` flops, which have no asynchronous reset, so every functional
+  register resets synchronously. The reset synchronizers stay outside the chains.
+- Chains of at most 300 flops, never mixing ``clk`` and ``aclk``, each inside one group or
+  the top, stitched by location after global placement. Each group has 20 chains on its
+  west edge, and the top has 16 of its own, so ``scan_in`` and ``scan_out`` are 176 bits.
+- Clock gates carry ``scan_en`` on their test enable.
+
+Sign-off
+--------
+
+The sign-off command runs on each level. The project's own scripts measure what it does
+not: flat timing with extracted parasitics over all eight instances at both corners, the
+budget table, utilization, channels between groups, SLVT share per level, scan chain
+length and domain, the scan shift simulation, the four-state reset simulation, and the
+header-to-buffer-write latency.
