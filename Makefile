@@ -10,6 +10,20 @@ export NUM_CORES
 include flow/kit.mk
 include tools/flow.mk
 
+# CONTENT STAMPS
+# Stages depend on a stamp of each source file rather than on the file. A stamp holds the file's
+# hash and is rewritten only when the hash changes, so a touched file or a fresh checkout of the
+# same files reruns no stage whose results exist.
+content = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
+
+$(BUILD)/stamps/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 RTL_PACKAGE := rtl/tsr_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
@@ -25,6 +39,8 @@ service_group_EQUIV_CONSTANTS := scan_en: 0
 
 froghopper_tsr_BLACKBOXES := service_group
 froghopper_tsr_RESETS :=
+froghopper_tsr_BLOCK_VIEWS := $(BUILD)/service_group/views/service_group.lef \
+    $(BUILD)/service_group/views/service_group_slow.lib
 
 SYNTH_EFFORT ?= medium
 EQUIV_WALL_S ?= 1800
@@ -43,8 +59,8 @@ define synthesis_rules
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 
-$(BUILD)/$(1)/1_synth.v: $(RTL_FILES) constraints/$(1).sdc tools/synth.tcl flow/kit.mk
-	$(call synthesize,$(1))
+$(BUILD)/$(1)/1_synth.v: $(call content,$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl flow/kit.mk)
+	$$(call synthesize,$(1))
 	python3 scripts/cell_share.py --netlist $$@ --report $(BUILD)/$(1)/reports/synth_share.txt \
 	    --limit-slvt $(SLVT_LIMIT) $(foreach box,$($(1)_BLACKBOXES),--block $(box)) $(SLOW_LIB_FILES)
 
@@ -67,25 +83,28 @@ global-place-$(1): $(BUILD)/$(1)/3_1_global.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 equivalence-$(1): $(BUILD)/$(1)/3_1_global.proved
 
-$(1)_FLOW_FILES := flow/lib/common.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/config.tcl \
-    constraints/$(1).sdc
+$(1)_FLOW_FILES := $(call content,flow/lib/common.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/config.tcl constraints/$(1).sdc flow/kit.mk $(wildcard tools/hooks/*.tcl)) $($(1)_BLOCK_VIEWS)
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$($(1)_FLOW_FILES)
-	$(call layout,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(call content,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) \
+    $$($(1)_FLOW_FILES)
+	$$(call layout,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
 
-$(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/2_floorplan.odb flow/$(1)/global_place.tcl $$($(1)_FLOW_FILES)
-	$(call layout,$(1),3_1_global,flow/$(1)/global_place.tcl)
+$(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/2_floorplan.odb $(call content,flow/$(1)/global_place.tcl) $$($(1)_FLOW_FILES)
+	$$(call layout,$(1),3_1_global,flow/$(1)/global_place.tcl)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_global.odb flow/$(1)/detail_place.tcl $$($(1)_FLOW_FILES)
-	$(call layout,$(1),3_place,flow/$(1)/detail_place.tcl)
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_global.odb $(call content,flow/$(1)/detail_place.tcl) $$($(1)_FLOW_FILES)
+	$$(call layout,$(1),3_place,flow/$(1)/detail_place.tcl)
 
-$(BUILD)/$(1)/%.proved: $(BUILD)/$(1)/%.odb tools/equivalence.sh scripts/strip_ports.py
-	$(call prove,$(1),$(BUILD)/$(1)/$$*.v,$(BUILD)/$(1)/equivalence_$$*)
+$(BUILD)/$(1)/%.proved: $(BUILD)/$(1)/%.odb $(call content,tools/equivalence.sh scripts/strip_ports.py)
+	$$(call prove,$(1),$(BUILD)/$(1)/$$*.v,$(BUILD)/$(1)/equivalence_$$*)
 	touch $$@
 
 $(BUILD)/$(1)/%.odb: export DESIGN_NAME = $(1)
 $(BUILD)/$(1)/%.odb: export LEVEL_DIR = $(BUILD)/$(1)
 $(BUILD)/$(1)/%.odb: export SDC_FILE = constraints/$(1).sdc
+$(BUILD)/$(1)/%.odb: export BLOCK_LEF_FILES = $(filter %.lef,$($(1)_BLOCK_VIEWS))
+$(BUILD)/$(1)/%.odb: export BLOCK_LIB_FILES = $(filter %.lib,$($(1)_BLOCK_VIEWS))
 
 $(BUILD)/$(1)/%.proved: export VERILOG_FILES = $(RTL_FILES)
 $(BUILD)/$(1)/%.proved: export SYNTH_BLACKBOXES = $($(1)_BLACKBOXES)
@@ -102,10 +121,65 @@ endef
 $(eval $(call synthesis_rules,service_group))
 $(eval $(call synthesis_rules,froghopper_tsr))
 $(eval $(call layout_rules,service_group))
+$(eval $(call layout_rules,froghopper_tsr))
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session that holds only that corner's Liberty, from
+# the constraints without set_driving_cell, which would count the clock port's driver into every
+# arc. The views come from the placed partition, so their clocks are ideal.
+VIEW_DIR := $(BUILD)/service_group/views
+VIEW_CORNERS := slow fast typical
+slow_LIB_FILES := $(SLOW_LIB_FILES)
+fast_LIB_FILES := $(FAST_LIB_FILES)
+typical_LIB_FILES := $(TYPICAL_LIB_FILES)
+
+.PHONY: views-service_group
+views-service_group: $(VIEW_DIR)/service_group.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/service_group_$(corner).lib)
+
+$(VIEW_DIR)/service_group.sdc: $(call content,constraints/service_group.sdc)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' constraints/service_group.sdc > $@
+
+$(VIEW_DIR)/service_group.lef: $(BUILD)/service_group/3_place.odb $(VIEW_DIR)/service_group.sdc \
+    $(call content,flow/service_group/views.tcl)
+	$(call layout,service_group,views_lef,flow/service_group/views.tcl)
+
+$(VIEW_DIR)/service_group_%.lib: $(BUILD)/service_group/3_place.odb $(VIEW_DIR)/service_group.sdc \
+    $(call content,flow/service_group/views.tcl)
+	$(call layout,service_group,views_$*,flow/service_group/views.tcl)
+
+$(VIEW_DIR)/%: export DESIGN_NAME = service_group
+$(VIEW_DIR)/%: export LEVEL_DIR = $(BUILD)/service_group
+$(VIEW_DIR)/%: export SDC_FILE = $(VIEW_DIR)/service_group.sdc
+$(VIEW_DIR)/service_group.lef: export VIEW = lef
+define view_corner
+$(VIEW_DIR)/service_group_$(1).lib: export VIEW = $(1)
+$(VIEW_DIR)/service_group_$(1).lib: export LIB_FILES = $($(1)_LIB_FILES)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# PICTURES
+# Drawn from the placed DEFs by scripts/layout_image.py, which is their generator.
+PYTHON_EXE ?= python3
+IMAGE_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEF_FILES))
+
+.PHONY: images
+images: doc/images/service_group.png doc/images/froghopper_tsr.png
+
+doc/images/service_group.png: $(BUILD)/service_group/3_place.odb $(call content,scripts/layout_image.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/service_group/3_place.def $(IMAGE_LEFS) $@
+
+doc/images/froghopper_tsr.png: $(BUILD)/froghopper_tsr/3_place.odb $(VIEW_DIR)/service_group.lef \
+    $(call content,scripts/layout_image.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --width 200 --def $(BUILD)/froghopper_tsr/3_place.def $(IMAGE_LEFS) \
+	    --lef $(VIEW_DIR)/service_group.lef $@
 
 # CHECKS
-# The partition's flow through placement, its own checks and the equivalence proof
-ci: $(BUILD)/service_group/3_place.proved checks test-checks
+# The partition's flow through placement, its own checks and the equivalence proof, and the
+# top's netlist, which the early sign-off of the top reads. Each stage prints its time.
+ci: $(BUILD)/service_group/3_place.proved checks test-checks $(BUILD)/froghopper_tsr/1_synth.v
 
 checks: $(BUILD)/service_group/3_place.odb
 	CHECK_LEVEL=service_group CHECK_LAYOUT=$(BUILD)/service_group/3_place.def \
@@ -117,3 +191,54 @@ test-checks: $(BUILD)/service_group/3_place.odb
 	DESIGN_NAME=service_group LEVEL_DIR=$(BUILD)/service_group SDC_FILE=constraints/service_group.sdc \
 	    PNR_EXE=$(PNR_EXE) \
 	    scripts/test_checks.sh $(BUILD)/service_group/3_place.def $(SLOW_LIB_FILES)
+
+# SIMULATION CHECKS
+# Scan shift through every chain of a layout netlist, a four-state reset run of a netlist, and
+# the header latency of the RTL. Another netlist than the default is given as NETLIST=PATH.
+CHECK_DIR := $(BUILD)/ownchecks
+SIMULATE ?= tools/simulate.sh
+SIM_THREADS ?= 4
+export SIMULATE SIM_THREADS
+export PYTHONDONTWRITEBYTECODE := 1
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+
+service_group_SCAN_OPTIONS := --hold scan_en=1
+service_group_SCAN_NEEDS := $(BUILD)/service_group/3_place.odb
+froghopper_tsr_SCAN_OPTIONS := --hold scan_en=1 --hold test_mode=1 --block $(BUILD)/service_group/3_place.v
+froghopper_tsr_SCAN_NEEDS := $(BUILD)/froghopper_tsr/3_place.odb $(BUILD)/service_group/3_place.odb
+
+# The groups take the reset at their first edge. At the top, egress valid is the last output
+# that the specification times after rst_n falls, from the fifth clk edge. ring_out_flit[53]
+# is the flit's valid bit. The top runs with the RTL of its groups.
+service_group_RESET_OPTIONS := --clock clk=488 --reset rst_n --from-edge 1 --control-bit 'ring_out_flit[53]'
+froghopper_tsr_RESET_OPTIONS := --clock clk=488 --clock aclk=976 --reset rst_n --reset aresetn --from-edge 5 \
+    $(addprefix --source ,$(filter-out rtl/froghopper_tsr.sv,$(RTL_FILES)))
+
+define simulation_rules
+.PHONY: scan-sim-$(1) reset-sim-$(1)
+scan-sim-$(1): $$(if $$(NETLIST),,$($(1)_SCAN_NEEDS))
+	python3 scripts/scan_sim.py --netlist $$(or $$(NETLIST),$(BUILD)/$(1)/3_place.v) --top $(1) \
+	    --platform $(PLATFORM_DIR) $(addprefix --model ,$(MACRO_MODELS)) $($(1)_SCAN_OPTIONS) \
+	    --work $(CHECK_DIR)/scan_$(1)
+
+reset-sim-$(1): $$(if $$(NETLIST),,$(BUILD)/$(1)/1_synth.v)
+	python3 scripts/reset_sim.py --netlist $$(or $$(NETLIST),$(BUILD)/$(1)/1_synth.v) --top $(1) \
+	    --platform $(PLATFORM_DIR) $(addprefix --source ,$(MACRO_MODELS)) $($(1)_RESET_OPTIONS) \
+	    --work $(CHECK_DIR)/reset_$(1)
+endef
+$(eval $(call simulation_rules,service_group))
+$(eval $(call simulation_rules,froghopper_tsr))
+
+LATENCY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
+
+.PHONY: latency-check sim-checks test-sim-checks
+latency-check:
+	python3 scripts/header_latency.py --bench tests/header_latency_tb.sv --work $(CHECK_DIR)/latency \
+	    $(LATENCY_SOURCES)
+
+sim-checks: scan-sim-service_group reset-sim-service_group reset-sim-froghopper_tsr latency-check
+
+# Each simulation check must fail on the bad inputs kept in tests/cases
+test-sim-checks: $(BUILD)/service_group/3_place.odb $(BUILD)/service_group/1_synth.v
+	BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR)/tests MAKE="$(MAKE)" \
+	    scripts/test_sim_checks.sh $(BUILD)/service_group/3_place.v $(BUILD)/service_group/1_synth.v

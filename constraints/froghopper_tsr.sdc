@@ -49,8 +49,12 @@ set_input_delay {*}$at_clk -max 490 [get_ports mclk_sync]
 set_input_delay {*}$at_clk -min 0 [get_ports mclk_sync]
 
 # test, static in functional operation
-set_input_delay {*}$at_clk -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$at_clk -min 0 [get_ports {scan_en scan_in[*]}]
+# scan_en changes only between shift cycles of 10 ns, so the layout times it at the core clock
+# only to give it a buffer tree: it takes no budget outside, and the groups take the rest.
+set_input_delay {*}$at_clk -max 0 [get_ports scan_en]
+set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
+set_input_delay {*}$at_clk -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$at_clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$at_clk -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
 
@@ -58,6 +62,10 @@ set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
 # rst_n and aresetn are asynchronous and, with test_mode low, reach only the first flop of
 # their synchronizers, which samples both edges. Their arrival there is bounded to one core
 # cycle, and hold is not checked because the synchronizer resolves any arrival.
+# The zero input delays only give the bounds a start, without which the timer counts the first
+# flops as unconstrained endpoints.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock aclk [get_ports aresetn]
 set_max_delay 976.5625 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.first*/D}]
 set_max_delay 976.5625 -ignore_clock_latency -from [get_ports aresetn] -to [get_pins {u_axi_reset.first*/D}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -49,6 +49,10 @@ set_input_delay {*}$at_clk -min 0 [get_ports mclk_sync]
 # With test_mode high the resets bypass their synchronizers and reach the flops directly, as
 # scan patterns drive them. They are bounded to one shift cycle and hold is not checked,
 # because the tester holds them still around each shift edge.
+# The zero input delays only give the bound a start, without which the timer counts the
+# synchronizers' first flops as unconstrained endpoints.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock aclk [get_ports aresetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 

@@ -17,6 +17,7 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
               $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
 SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call corner_libs,$(vt),SS))
 FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call corner_libs,$(vt),FF))
+TYPICAL_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call corner_libs,$(vt),TT))
 
 # MACROS
 # fakeram views are typical only, so the same file serves every corner.

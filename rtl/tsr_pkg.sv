@@ -2,7 +2,7 @@
 package tsr_pkg;
 
   // SIZING
-  localparam int CHANNELS = 16;                  // per service group, 12 to 24
+  localparam int CHANNELS = 24;                  // per service group, 12 to 24
   localparam int CW = $clog2(CHANNELS);          // egress channel number width
   localparam int GROUPS = 8;
   localparam int SLOTS = 80;

@@ -8,3 +8,16 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 05_synth_froghopper_tsr first,froghopper_tsr,synthesis,-172,,,,,1150.7
 05_synth_froghopper_tsr second,froghopper_tsr,synthesis,18,,,,,1146.6
 06_early_signoff_service_group,service_group,placement,,,,,,
+07_channels CHANNELS=12,service_group,placement,24.4,0.0,,0.099,,2537.6
+07_channels CHANNELS=16,service_group,placement,38.3,0.0,,0.099,,2945.5
+07_channels CHANNELS=20,service_group,placement,23.0,0.0,,0.099,,3332.3
+07_channels CHANNELS=24,service_group,placement,38.2,0.0,,0.100,,3688.8
+08_place_froghopper_tsr 1,froghopper_tsr,placement,-231.5,-930.5,,,,
+08_place_froghopper_tsr 2,froghopper_tsr,placement,-255.1,-1297.9,,,,
+08_place_froghopper_tsr 3,froghopper_tsr,placement,-711.0,-3800.7,,,,
+08_place_froghopper_tsr 4,froghopper_tsr,placement,-266.7,-1372.4,,,,
+08_place_froghopper_tsr 5,froghopper_tsr,placement,-543.2,-1572.9,,,,
+08_place_froghopper_tsr 6,froghopper_tsr,placement,-907.7,-3772.0,,,,
+08_place_froghopper_tsr 7,froghopper_tsr,placement,-251.8,-1030.3,,0.087,,1702.0
+08_place_froghopper_tsr 8,froghopper_tsr,placement,-231.8,-963.8,,0.085,,1708.5
+08_place_froghopper_tsr early sign-off,froghopper_tsr,synthesis,,,,,,

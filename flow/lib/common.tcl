@@ -13,18 +13,31 @@ proc flow_hook {name} {
 }
 
 # KIT
+# Hardened blocks come after the kit, as their views name its layers and units.
 proc read_kit {} {
     read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
+    foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES) [block_views BLOCK_LEF_FILES]] {
         read_lef $lef
     }
-    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) [block_views BLOCK_LIB_FILES]] {
         read_liberty $lib
     }
 }
 
+proc block_views {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return {}
+}
+
 proc set_wires_and_cells {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::upper_layer_rc]} {
+        foreach {layer resistance} $::upper_layer_rc {
+            set_layer_rc -layer $layer -resistance $resistance
+        }
+    }
     set_dont_use $::env(PNR_DONT_USE)
 }
 
@@ -98,6 +111,15 @@ proc instances_of {pattern} {
         }
     }
     lsort -command compare_names $found
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc compare_names {a b} {

@@ -1,7 +1,8 @@
 # Replaces each flop whose master is a key of swaps by its scan twin. The twin takes the flop's
 # name and nets, its scan enable goes to the enable port and its scan input to its own output
 # until the chains are stitched. Clock gates whose test enable is not on the port get it too.
-proc swap_scan_flops {swaps enable_port gate_pattern} {
+# Flops whose names match a pattern in excluded are left as they are.
+proc swap_scan_flops {swaps enable_port gate_pattern {excluded {}}} {
     set db [ord::get_db]
     set enable [[[block] findBTerm $enable_port] getNet]
     set swapped 0
@@ -9,6 +10,7 @@ proc swap_scan_flops {swaps enable_port gate_pattern} {
         set master [[$inst getMaster] getName]
         if {![dict exists $swaps $master]} continue
         set name [$inst getName]
+        if {[matches_any $name $excluded]} continue
         set nets {}
         foreach pin {D CLK QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -72,12 +74,11 @@ proc remove_idle_driver {net} {
 # Stitches the scan flops into chains by location. The flops are cut into bands of equal count
 # from south to north, one chain a band. Each chain runs east along the lower half of its band
 # and back west along the upper half, so that it starts and ends near the west edge, where its
-# ports are. SDFH has only QN, so every stage inverts.
-proc stitch_scan_chains {flop_pattern chains longest in_format out_format} {
-    set flops [instances_of $flop_pattern]
+# ports are. SDFH has only QN, so every stage inverts. Chain c uses the ports numbered first + c.
+proc stitch_scan_chains {flops chains longest in_format out_format {first 0}} {
     set count [llength $flops]
     if {$count == 0} {
-        error "scan: no flops match $flop_pattern"
+        error "scan: no flops to stitch"
     }
     if {$count > $chains * $longest} {
         error "scan: $count flops do not fit $chains chains of $longest"
@@ -94,10 +95,10 @@ proc stitch_scan_chains {flop_pattern chains longest in_format out_format} {
             [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
             [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
-        set port [[block] findBTerm [format $in_format $chain]]
+        set port [[block] findBTerm [format $in_format [expr {$first + $chain}]]]
         set net [$port getNet]
         if {$net eq "NULL"} {
-            set net [odb::dbNet_create [block] [format $in_format $chain]]
+            set net [odb::dbNet_create [block] [format $in_format [expr {$first + $chain}]]]
             $port connect $net
         }
         foreach entry $order {
@@ -108,13 +109,51 @@ proc stitch_scan_chains {flop_pattern chains longest in_format out_format} {
             set net [[$flop findITerm QN] getNet]
         }
 
-        set port [[block] findBTerm [format $out_format $chain]]
+        set port [[block] findBTerm [format $out_format [expr {$first + $chain}]]]
         set old [$port getNet]
         $port disconnect
         $port connect $net
         if {$old ne "NULL"} {
             remove_idle_driver $old
         }
-        puts "scan: chain $chain has [llength $order] flops"
+        puts "scan: chain [expr {$first + $chain}] has [llength $order] flops"
     }
+}
+
+# Follows a flop's clock pin back through buffers, inverters and clock gates to its port, and
+# returns the port's name, or nothing if the trace ends elsewhere.
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            set iterm {}
+            foreach candidate [$driver getITerms] {
+                if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                    set iterm $candidate
+                    break
+                }
+            }
+            if {$iterm eq ""} {
+                return {}
+            }
+        }
+    }
+    return {}
 }

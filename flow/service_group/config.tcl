@@ -1,13 +1,13 @@
 # OUTLINE
-# Frozen at the first synthesis: cells and macros over 54% of the core, 1.5 wide to 1 tall,
-# in whole rows and sites.
+# Frozen at the first synthesis with CHANNELS = 24: cells and macros over 54% of the core,
+# 1.5 wide to 1 tall, in whole rows and sites.
 set site asap7sc7p5t
-set core_rows 406                ;# 109.62 um
-set core_sites 3045              ;# 164.43 um
+set core_rows 415                ;# 112.05 um
+set core_sites 3113              ;# 168.10 um
 set core_space 1.08
 set core_aspect 1.5              ;# width over height
 set start_utilization 54         ;# cells and macros over the core, percent
-set first_synthesis_area 9718.4  ;# um2, 2696.0 of cells and 7022.4 of macro footprints
+set first_synthesis_area 10188.5 ;# um2, 3166.1 of cells and 7022.4 of macro footprints
 set max_placed_utilization 70    ;# percent, room kept for the clock tree and hold buffers
 
 # MACROS

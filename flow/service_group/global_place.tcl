@@ -9,7 +9,8 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-stitch_scan_chains $::env(SCAN_FLOP_PATTERN) $scan_chains $scan_chain_longest $scan_in_format $scan_out_format
+stitch_scan_chains [instances_of $::env(SCAN_FLOP_PATTERN)] $scan_chains $scan_chain_longest \
+    $scan_in_format $scan_out_format
 global_connect
 
 save_stage 3_1_global
