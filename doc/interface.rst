@@ -7,7 +7,7 @@ and with corrected PCR, on one egress link per group. Software reaches the table
 channel settings and the counters over AXI4-Lite. This document gives what is seen at the
 ports and in the registers, and is the basis of the testbench and the reference model.
 
-``CHANNELS`` (package ``tsr_pkg``) is 16, and ``CW`` is ``$clog2(CHANNELS)``.
+``CHANNELS`` (package ``tsr_pkg``) is 24, and ``CW`` is ``$clog2(CHANNELS)``, so 5.
 Cycle counts are in ``clk`` cycles unless they name ``aclk``.
 
 Ports
@@ -390,7 +390,7 @@ Top-level registers (block 8)
    * - 0x0004
      - ``CONFIG``
      - RO
-     - 0x00500810
+     - 0x00500818
      - [23:16] slots, [15:8] groups, [7:0] ``CHANNELS``
    * - 0x0008
      - ``MASTER_TIME``
@@ -550,9 +550,9 @@ handshake that was visible at the ports before the reset completes or is answere
      - ports during it
      - after it
    * - ``rst_n`` low
-     - From the third ``clk`` edge after the fall, ``ingN_ready`` is low. The groups take
-       the reset two register stages later, with the bus, so ``egN_valid`` is low from the
-       fifth edge. The bridge holds ``awready``, ``wready`` and ``arready`` low from the first
+     - At the third ``clk`` edge after the fall and every edge after it, ``ingN_ready`` is
+       low. The groups take the reset through the bus spine's two register stages and
+       their own, so ``egN_valid`` is low from the sixth edge. The bridge holds ``awready``, ``wready`` and ``arready`` low from the first
        ``aclk`` edge that sees it. Packets inside the block are lost. An access whose
        address was accepted before gets SLVERR (and ``rdata`` 0). ``bvalid`` and ``rvalid``
        still work, since the register interface is not in reset.

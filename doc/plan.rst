@@ -174,8 +174,14 @@ take 7,022 um2:
      - 5,618
 
 At 54% utilization, cells and macros over the core, the core is (3,000 + 7,022) / 0.54 =
-18,560 um2. At 1.5 to 1 it is 167 um wide and 111 um tall, which is 412 rows of 0.27 um.
-The outline is fixed at RTL freeze from the first synthesis' cell area.
+18,560 um2. At 1.5 to 1 it would be 167 um wide and 111 um tall.
+
+``CHANNELS`` was then set from the first synthesis, to come nearest 23,000 cells as placed
+(run 07). A channel costs about 575 placed cells, and even 24 channels, the top of the
+allowed range, place 21,269 cells, so ``CHANNELS`` is 24. The synthesized cell area is then
+3,166 um2, and (3,166 + 7,022) / 0.54 = 18,867 um2 gives a core of 415 rows by 3,113 sites,
+168.10 x 112.05 um, and a partition outline of 170.26 x 114.21 um with its 1.08 um margin.
+The outline is fixed at RTL freeze.
 
 The packet buffer needs 80 slots of 12 beats, 960 beats in four banks of 256 words: beat b
 of slot s is in bank b mod 4 at word 3s + b/4, so the highest word is 3 x 79 + 2 = 239.
@@ -194,10 +200,10 @@ Top
      - ingress ports, merge, spine source, bridge, ring master at mid-height, tap
        registers beside each group
    * - group column
-     - 167 um wide, 8 x 111 um plus 7 channels
+     - 170.26 um wide, 8 x 114.21 um plus 7 channels
      - ``u_group_0`` to ``u_group_7``, all R0, north to south
    * - channels
-     - at most 10 um (the specification's limit), 6 um planned
+     - at most 10 um (the specification's limit), 5.94 um
      - ring wires between neighbours, repeaters, top straps
    * - east
      - about 5 um wide
@@ -206,8 +212,10 @@ Top
      - about 8 um tall
      - the ring's end registers
 
-The die is then about 20 + 167 + 5 = 192 um wide and 8 x 111 + 7 x 6 + 2 x 8 = 946 um
-tall, so about 192 x 950 um.
+At 16 channels the die came to about 20 + 167 + 5 = 192 um by 8 x 111 + 7 x 6 + 2 x 8 =
+946 um. With the 24-channel outline, strips rounded to whole sites and rows (west 20.03 um,
+east 5.02 um, channels 5.94 um, end strips 8.10 um) and 1.08 um margins, the die is 197.48 x
+973.62 um (run 08).
 
 Floorplan
 ---------

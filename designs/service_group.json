@@ -1,0 +1,94 @@
+{
+  "top": "service_group",
+  "files": [
+    "rtl/tsr_pkg.sv",
+    "rtl/service_group.sv",
+    "rtl/bus_capture.sv",
+    "rtl/table_lookup.sv",
+    "rtl/buffer_manager.sv",
+    "rtl/buffer_banks.sv",
+    "rtl/pacer.sv",
+    "rtl/egress.sv",
+    "rtl/pcr_correct.sv",
+    "rtl/ring_stop.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "froghopper_tsr_tb",
+    "files": [
+      "rtl/tsr_pkg.sv",
+      "rtl/froghopper_tsr.sv",
+      "rtl/ingress_port.sv",
+      "rtl/ingress_merge.sv",
+      "rtl/master_time.sv",
+      "rtl/event_counter.sv",
+      "rtl/bus_spine.sv",
+      "rtl/bus_tap.sv",
+      "rtl/ring_register.sv",
+      "rtl/ring_master.sv",
+      "rtl/axi_bridge.sv",
+      "rtl/reset_sync.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "model/tsr_model_pkg.sv",
+      "tb/tsr_ingress_driver.sv",
+      "tb/tsr_egress_monitor.sv",
+      "tb/froghopper_tsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 60,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=malformed",
+      "+test=buffer",
+      "+test=table",
+      "+test=pcr",
+      "+test=pacer",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=latency",
+      "+test=registers"
+    ],
+    "instance": "dut.u_group_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tsr_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/service_group/config.tcl",
+    "sdc": [
+      "constraints/service_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_packet",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

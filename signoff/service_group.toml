@@ -1,0 +1,81 @@
+include = "signoff/service_group.limits.toml"
+design = "designs/service_group.json"
+
+[files]
+synth = "build/service_group/1_synth.v"
+def = "build/service_group/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/service_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/service_group.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["bus_valid", "bus_sop", "bus_eop", "bus_abort", "bus_data*", "bus_hash*", "bus_time*"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["bus_ready"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["ring_in_flit*"]
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = ["ring_out_flit*"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["eg_valid", "eg_sop", "eg_eop", "eg_channel*", "eg_data*"]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["eg_ready"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.500]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.500]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
