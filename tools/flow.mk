@@ -23,3 +23,7 @@ layout = $(call run_logged,$(1),$(2),$(PNR_EXE) -exit $(3))
 # the real folder with its inputs one level below.
 # $(call prove,LEVEL,NETLIST,JOB)
 prove = $(call run_logged,$(1),$(notdir $(3)),$(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3))
+
+# FLAT TIMING
+# $(call flat_time,LOG)
+flat_time = $(call run_logged,flat,$(1),$(PNR_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl)
