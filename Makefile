@@ -105,6 +105,7 @@ $(BUILD)/$(1)/%.odb: export LEVEL_DIR = $(BUILD)/$(1)
 $(BUILD)/$(1)/%.odb: export SDC_FILE = constraints/$(1).sdc
 $(BUILD)/$(1)/%.odb: export BLOCK_LEF_FILES = $(filter %.lef,$($(1)_BLOCK_VIEWS))
 $(BUILD)/$(1)/%.odb: export BLOCK_LIB_FILES = $(filter %.lib,$($(1)_BLOCK_VIEWS))
+$(BUILD)/$(1)/%.odb: export LIB_FILES = $(SLOW_LIB_FILES)
 
 $(BUILD)/$(1)/%.proved: export VERILOG_FILES = $(RTL_FILES)
 $(BUILD)/$(1)/%.proved: export SYNTH_BLACKBOXES = $($(1)_BLACKBOXES)
@@ -123,10 +124,70 @@ $(eval $(call synthesis_rules,froghopper_tsr))
 $(eval $(call layout_rules,service_group))
 $(eval $(call layout_rules,froghopper_tsr))
 
+# CLOCK TREE TO GDS
+# Stages behind the tree time the slow and the fast corner in one session.
+export CORNERS := slow fast
+export SLOW_LIB_FILES FAST_LIB_FILES
+
+define routing_rules
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.gds
+
+$(1)_ROUTE_FILES := $$($(1)_FLOW_FILES) $(call content,flow/lib/clocked.tcl $(wildcard flow/$(1)/clocked.tcl)) \
+    $$($(1)_CORNER_VIEWS)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(call content,flow/$(1)/cts.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),4_cts,flow/$(1)/cts.tcl)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(call content,flow/$(1)/global_route.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),5_1_grt,flow/$(1)/global_route.tcl)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call content,flow/$(1)/detail_route.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),5_2_route,flow/$(1)/detail_route.tcl)
+
+$(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/5_2_route.odb $(call content,flow/$(1)/fill.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),6_1_fill,flow/$(1)/fill.tcl)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_1_fill.odb $(call content,flow/$(1)/final.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),6_final,flow/$(1)/final.tcl)
+
+# The technology file names its LEFs from the DEF's folder, or the GDS loses its vias.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $$($(1)_BLOCK_GDS)
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) $(filter %.lef,$($(1)_BLOCK_VIEWS))
+	$$(call run_logged,$(1),6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz \
+	    -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(GDS_FILES) $$($(1)_BLOCK_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd out_file=$$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+# GDS
+# The cells' GDS is merged into the final DEF by the installed flow's KLayout script. The kit
+# has no GDS of the fakerams, so their cells stay empty, as in the platform's own flow, and the
+# sign-off takes them as black boxes.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+# The top times each corner with the groups' view of that corner, and its GDS takes in the
+# routed groups.
+froghopper_tsr_BLOCK_GDS := $(BUILD)/service_group/6_final.gds
+froghopper_tsr_CORNER_VIEWS := $(BUILD)/service_group/views/service_group_slow.lib \
+    $(BUILD)/service_group/views/service_group_fast.lib
+$(BUILD)/froghopper_tsr/%.odb: export BLOCK_SLOW_LIB_FILES = $(BUILD)/service_group/views/service_group_slow.lib
+$(BUILD)/froghopper_tsr/%.odb: export BLOCK_FAST_LIB_FILES = $(BUILD)/service_group/views/service_group_fast.lib
+
+$(eval $(call routing_rules,service_group))
+$(eval $(call routing_rules,froghopper_tsr))
+
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that holds only that corner's Liberty, from
 # the constraints without set_driving_cell, which would count the clock port's driver into every
-# arc. The views come from the placed partition, so their clocks are ideal.
+# arc. The views come from the routed partition, so their arcs hold its clock tree.
 VIEW_DIR := $(BUILD)/service_group/views
 VIEW_CORNERS := slow fast typical
 slow_LIB_FILES := $(SLOW_LIB_FILES)
@@ -140,17 +201,19 @@ $(VIEW_DIR)/service_group.sdc: $(call content,constraints/service_group.sdc)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' constraints/service_group.sdc > $@
 
-$(VIEW_DIR)/service_group.lef: $(BUILD)/service_group/3_place.odb $(VIEW_DIR)/service_group.sdc \
+$(VIEW_DIR)/service_group.lef: $(BUILD)/service_group/6_final.odb $(VIEW_DIR)/service_group.sdc \
     $(call content,flow/service_group/views.tcl)
 	$(call layout,service_group,views_lef,flow/service_group/views.tcl)
 
-$(VIEW_DIR)/service_group_%.lib: $(BUILD)/service_group/3_place.odb $(VIEW_DIR)/service_group.sdc \
+$(VIEW_DIR)/service_group_%.lib: $(BUILD)/service_group/6_final.odb $(VIEW_DIR)/service_group.sdc \
     $(call content,flow/service_group/views.tcl)
 	$(call layout,service_group,views_$*,flow/service_group/views.tcl)
 
 $(VIEW_DIR)/%: export DESIGN_NAME = service_group
 $(VIEW_DIR)/%: export LEVEL_DIR = $(BUILD)/service_group
 $(VIEW_DIR)/%: export SDC_FILE = $(VIEW_DIR)/service_group.sdc
+$(VIEW_DIR)/%: export BLOCK_LEF_FILES =
+$(VIEW_DIR)/%: export BLOCK_LIB_FILES =
 $(VIEW_DIR)/service_group.lef: export VIEW = lef
 define view_corner
 $(VIEW_DIR)/service_group_$(1).lib: export VIEW = $(1)
@@ -242,3 +305,54 @@ sim-checks: scan-sim-service_group reset-sim-service_group reset-sim-froghopper_
 test-sim-checks: $(BUILD)/service_group/3_place.odb $(BUILD)/service_group/1_synth.v
 	BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR)/tests MAKE="$(MAKE)" \
 	    scripts/test_sim_checks.sh $(BUILD)/service_group/3_place.v $(BUILD)/service_group/1_synth.v
+
+# FLAT TIMING
+# Both levels' final netlists are linked into one design, every group instance with the
+# partition's netlist, and timed on the parasitics that the sign-off extracted for each level.
+# One session for each mode and corner writes build/flat/MODE_CORNER/summary.tsv and its worst
+# paths. The sessions read what exists and rebuild nothing. The partition's parasitics must come
+# from the same layout as its netlist, or the annotation check stops the run.
+FLAT_DIR := $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_TOP_NETLIST ?= $(BUILD)/froghopper_tsr/6_final.v
+FLAT_PARTITION_NETLIST ?= $(BUILD)/service_group/6_final.v
+FLAT_TOP_SPEF_DIR ?= $(BUILD)/signoff/froghopper_tsr/parasitics
+FLAT_PARTITION_SPEF_DIR ?= $(BUILD)/signoff/service_group/parasitics
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_SUMMARIES := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.tsv)
+FLAT_BUDGETS := --sdc constraints/service_group.sdc --shift-sdc constraints/service_group.shift.sdc
+slow_SPEF := SS
+fast_SPEF := FF
+export FLAT_THREADS
+
+.PHONY: flat-timing budget-table test-flat-timing $(addprefix flat-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+	python3 scripts/budget_table.py --check $(FLAT_BUDGETS) $(FLAT_SUMMARIES)
+
+define flat_rules
+flat-$(1)_$(2):
+	$$(call flat_time,$(1)_$(2))
+
+flat-$(1)_$(2): export FLAT_MODE = $(1)
+flat-$(1)_$(2): export FLAT_CORNER = $(2)
+flat-$(1)_$(2): export FLAT_OUT = $(FLAT_DIR)/$(1)_$(2)
+flat-$(1)_$(2): export FLAT_SDC = constraints/froghopper_tsr.$(1).sdc
+flat-$(1)_$(2): export FLAT_LIB_FILES = $($(2)_LIB_FILES) $(MACRO_LIB_FILES)
+flat-$(1)_$(2): export FLAT_TOP_SPEF = $(FLAT_TOP_SPEF_DIR)/$($(2)_SPEF).spef
+flat-$(1)_$(2): export FLAT_PARTITION_SPEF = $(FLAT_PARTITION_SPEF_DIR)/$($(2)_SPEF).spef
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_rules,$(mode),$(corner)))))
+
+export FLAT_TOP := froghopper_tsr
+export FLAT_PARTITION := service_group
+export FLAT_PARTITION_COUNT := 8
+export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
+
+# The table in doc/budgets.rst is generated from the summaries of the run named by FLAT_RUN.
+budget-table:
+	python3 scripts/budget_table.py $(FLAT_BUDGETS) --run '$(FLAT_RUN)' --rst doc/budgets.rst $(FLAT_SUMMARIES)
+
+# The flat check must stop on the bad inputs kept in tests/cases
+test-flat-timing:
+	BUILD=$(BUILD) MAKE="$(MAKE)" FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
+	    FLAT_PARTITION_SPEF_DIR=$(FLAT_PARTITION_SPEF_DIR) scripts/test_flat_timing.sh

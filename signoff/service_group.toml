@@ -3,7 +3,8 @@ design = "designs/service_group.json"
 
 [files]
 synth = "build/service_group/1_synth.v"
-def = "build/service_group/3_place.def"
+def = "build/service_group/6_final.def"
+gds = "build/service_group/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,11 +5,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, M5 and M6 straps every 20 rows, pins on M6.
+# Rails on M1 and M2 along the rows, M6 straps every 20 rows, pins on M6. M5 straps stand at
+# half that pitch: the macro grid takes the core grid's straps out of each macro's halo, so the
+# rows of a pin channel between two macros reach only the straps inside it, and at a pitch of
+# 5.4 um the rails there dropped more than the partition's share of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,6 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage 3_place
+# The views come from the routed partition, timed on its extracted wires and its own tree.
+read_kit
+read_db $::level_dir/6_final.odb
+set_wires_and_cells
+set_layers
 set views $::level_dir/views
 file mkdir $views
 
@@ -12,5 +16,7 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # TIMING VIEW
-estimate_parasitics -placement
+read_spef $::level_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 write_timing_model -library_name $::level\_$::env(VIEW) -cell_name $::level $views/$::level\_$::env(VIEW).lib
