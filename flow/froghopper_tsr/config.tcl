@@ -10,6 +10,11 @@ set west_strip 20.0               ;# ingress, merge, spine source, bridge, ring 
 set east_strip 5.0                ;# egress port buffers
 set end_strip 8.0                 ;# ring end registers, north and south
 set group_channel 6.0             ;# the specification's limit is 10 um
+# The group's pins lie on its own M4 and M5 tracks, which start at its origin. Its origin
+# therefore lies on the top's M5 track pitch and site width in x and on the M4 track pitch in
+# y, or the router finds no access to any of its pins.
+set group_x_grid 0.432            ;# 9 M5 tracks, 8 sites
+set group_y_grid 0.048            ;# one M4 track
 
 # REGIONS
 # Each tap register set lies in a band of the west strip beside its group, each ring end

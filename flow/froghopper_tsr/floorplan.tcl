@@ -35,10 +35,10 @@ set mid [expr {($core_y + $core_top) / 2}]
 
 # GROUPS
 # One column against the east strip, u_group_0 at the north, all R0.
-set group_x [expr {$core_x + $west}]
+set group_x [expr {ceil(($core_x + $west) / $group_x_grid - 1e-6) * $group_x_grid}]
 set group_spans {}
 for {set group 0} {$group < $groups} {incr group} {
-    set y [expr {$core_top - $end - $group_height - $group * ($group_height + $channel)}]
+    set y [snap [expr {$core_top - $end - $group_height - $group * ($group_height + $channel)}] $group_y_grid]
     place_macro -macro_name u_group_$group -location [list $group_x $y] -orientation R0 -exact
     dict set group_spans $group [list $y [expr {$y + $group_height}]]
 }
@@ -133,6 +133,34 @@ foreach group [dict keys $group_spans] {
     lassign [dict get $group_spans $group] low high
     region_of tap_$group [list [expr {$group_x - $tap_band}] $low $group_x $high] \
         [list [format $tap_pattern $group]]
+}
+
+# The tap flops have only QN, so an inverter stands between each one and its group pin. The
+# inverters join the tap fence. Outside it the placer left them on the group's west edge, and
+# legalization moved one 200 um away, into the east strip.
+foreach group [dict keys $group_spans] {
+    set fence [[block] findGroup tap_$group]
+    set joined 0
+    foreach pin [[[block] findInst u_group_$group] getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
+        set fed_by_tap 1
+        foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set source [[$input getNet] getFirstOutput]
+            if {$source eq "NULL" || [[$source getInst] getGroup] ne $fence} {
+                set fed_by_tap 0
+            }
+        }
+        if {$fed_by_tap} {
+            $fence addInst $cell
+            incr joined
+        }
+    }
+    puts "floorplan: region tap_$group takes $joined cells that drive u_group_$group"
 }
 
 # The ring master sits at mid-height west of the taps, and each end register's fence at the

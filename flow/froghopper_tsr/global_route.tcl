@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+source $here/clocked.tcl
+
+set clock_wire_layer M5
+set setup_margin 10              ;# ps
+set hold_margin 10               ;# ps
+set group_hold_uncertainty 33    ;# ps
+
+load_clocked_stage 4_cts
+set reports $::level_dir/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# The constraints come first, so that the router knows the clock nets.
+estimate_parasitics -placement
+read_clocked_constraints
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_1_routed
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+guard_group_hold
+repair_both
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+save_stage 5_1_grt
+write_guides $::level_dir/5_1_grt.guide
+
+estimate_parasitics -global_routing
+report_corners 5_1_grt
+check_stage 1
