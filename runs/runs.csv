@@ -21,3 +21,26 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 08_place_froghopper_tsr 7,froghopper_tsr,placement,-251.8,-1030.3,,0.087,,1702.0
 08_place_froghopper_tsr 8,froghopper_tsr,placement,-231.8,-963.8,,0.085,,1708.5
 08_place_froghopper_tsr early sign-off,froghopper_tsr,synthesis,,,,,,
+09_route_froghopper_tsr before,froghopper_tsr,placement,-115.1,-115.1,,,,1979.8
+09_route_froghopper_tsr tap inverters fenced,froghopper_tsr,placement,87.6,0.0,,0.096,,1703.6
+09_route_froghopper_tsr groups off the tracks,froghopper_tsr,detailed route,,,,,,
+09_route_froghopper_tsr first,froghopper_tsr,placement,92.7,0.0,,0.095,,1700.4
+09_route_froghopper_tsr first,froghopper_tsr,clock tree,29.9,0.0,9.7,,,1832.8
+09_route_froghopper_tsr first,froghopper_tsr,global route,-1.1,-1.1,10.0,,,2379.1
+09_route_froghopper_tsr first,froghopper_tsr,detailed route,22.4,0.0,9.0,,0,2379.1
+09_route_froghopper_tsr first,froghopper_tsr,final,16.2,0.0,9.0,,0,2379.1
+09_route_froghopper_tsr second,froghopper_tsr,placement,130.5,0.0,,0.095,,1694.6
+09_route_froghopper_tsr second,froghopper_tsr,clock tree,12.2,0.0,0.6,,,1880.7
+09_route_froghopper_tsr second,froghopper_tsr,global route,-4.6,-4.6,1.8,,,2322.4
+09_route_froghopper_tsr second,froghopper_tsr,detailed route,-4.3,-4.3,9.7,,0,2322.4
+09_route_froghopper_tsr second,froghopper_tsr,final,-4.3,-4.3,9.7,,0,2322.4
+10_route_service_group first global route,service_group,global route,30.6,0.0,10.0,0,,
+10_route_service_group before fixes,service_group,clock tree,41.5,0.0,10.0,,,4032.2
+10_route_service_group before fixes,service_group,global route,23.1,0.0,10.0,0,,4110.1
+10_route_service_group before fixes,service_group,detailed route,22.8,0.0,8.0,,0,4110.1
+10_route_service_group before fixes,service_group,final,22.8,0.0,6.9,,0,4110.1
+10_route_service_group,service_group,clock tree,42.0,0.0,10.0,,,4026.9
+10_route_service_group,service_group,global route,21.8,0.0,10.0,0,,4113.9
+10_route_service_group,service_group,detailed route,20.0,0.0,8.8,,0,4113.9
+10_route_service_group,service_group,final,20.0,0.0,8.8,,0,4113.9
+11_flat_timing,froghopper_tsr flat,final,-4.3,-4.3,9.2,,,
