@@ -244,13 +244,20 @@ module axi_bridge (
   end
 
   // ASSERTIONS
-  one_response: assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge aclk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  one_response: assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(bvalid && rvalid));
 
-  request_only_on_ring: assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  request_only_on_ring: assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     request |-> phase == RING);
 
-  closed_while_busy: assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  closed_while_busy: assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     phase != IDLE |-> !awready && !wready && !arready);
 
 endmodule

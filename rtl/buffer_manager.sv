@@ -274,21 +274,28 @@ module buffer_manager
   end
 
   // ASSERTIONS
-  a_header_after_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_header_after_close: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     header |-> !open_q);
-  a_beat_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_in_slot: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     data_beat |-> beat_q < 4'(BEATS));
-  a_release_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_release_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     release_valid |-> !free_q[release_slot]);
-  a_pick_is_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pick_is_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pick_valid |-> queued[pick_channel] && head[pick_channel] == pick_slot);
-  a_free_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_free_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     free_slots <= SLOT_W'(SLOTS));
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
-    a_count_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_count_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       count[c] <= SLOT_W'(SLOTS));
-    a_queued_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_queued_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       queued[c] |-> !free_q[head[c]] && !free_q[tail[c]] && count[c] != '0);
   end
 

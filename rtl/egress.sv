@@ -185,12 +185,19 @@ module egress
   assign release_slot  = out_slot;
 
   // ASSERTIONS
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Word 1 follows word 0 after exactly three cycles with valid low.
-  a_word_1_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_word_1_waits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(word_0_taken, 1) || $past(word_0_taken, 2) || $past(word_0_taken, 3) |-> !eg_valid);
-  a_word_1_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_word_1_offered: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(word_0_taken, 4) |-> eg_valid && !eg_sop);
-  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_valid |-> queue_count != 2'd2);
 
 endmodule

@@ -529,7 +529,14 @@ module froghopper_tsr
   assign scan_out = {{TOP_CHAINS{1'b0}}, group_scan_out};
 
   // ASSERTIONS
-  header_on_taps: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+
+  header_on_taps: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     $past(|header_accepted, 4) |-> group_beat[0][171] && group_beat[0][170]
                                    && group_beat[7][171] && group_beat[7][170]);
 

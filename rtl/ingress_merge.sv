@@ -90,18 +90,25 @@ module ingress_merge (
   end
 
   // ASSERTIONS
-  one_port_on_bus: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  one_port_on_bus: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(beat_valid[0] && beat_valid[1]));
 
-  one_packet_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_packet_owner: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(continues[0] && continues[1]));
 
   for (genvar distance = 1; distance < tsr_pkg::BEATS; distance++) begin : g_spacing
-    sop_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    sop_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       bus_valid && bus_sop |-> !$past(bus_valid && bus_sop, distance));
   end
 
-  abort_with_eop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  abort_with_eop: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     bus_valid && bus_abort |-> bus_eop);
 
 endmodule

@@ -166,10 +166,17 @@ module ingress_port (
   );
 
   // ASSERTIONS
-  beat_index_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  beat_index_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     in_packet |-> beat_index >= 4'd1 && beat_index <= LAST_BEAT);
 
-  grant_only_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_only_on_request: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     sop_grant |-> sop_request);
 
 endmodule

@@ -129,10 +129,17 @@ module pacer
   end
 
   // ASSERTIONS
-  a_pick_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_pick_one_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     grant_valid |-> queued[grant_channel] && grant_slot == head[grant_channel]
                     && tokens[grant_channel] >= COST);
-  a_tokens_cover_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tokens_cover_pick: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pick_valid |-> tokens[pick_channel] >= COST);
 
 endmodule

@@ -162,10 +162,17 @@ module ring_master
   end
 
   // ASSERTIONS
-  flit_only_when_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  flit_only_when_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     return_valid |-> waiting);
 
-  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_access: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot0({taken, waiting, acknowledge}));
 
 endmodule

@@ -370,7 +370,14 @@ module ring_stop
   end
 
   // ASSERTIONS
-  a_one_flit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_one_flit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     state != IDLE |-> !in_q.valid);
 
 endmodule

@@ -239,12 +239,19 @@ module service_group
   );
 
   // ASSERTIONS
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The header's write enable reaches bank 0 four cycles after the header is
   // on the bus pins, with its arrival stamp in place of the tag.
-  a_header_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_header_latency: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write_enable && stage_sop |-> write_bank == 2'd0
       && $past(bus_valid && bus_sop, 3) && stage_data[127:96] == $past(bus_time, 3));
-  a_bus_idle_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_bus_idle_in_sweep: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !bus_ready |-> !bus_valid);
 
 endmodule

@@ -209,7 +209,14 @@ module table_lookup
   end
 
   // ASSERTIONS
-  a_command_outside_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for a first reset, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_command_outside_lookup: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     command_go |-> !lookup_read && !header_6 && !(stage_valid && sop_7));
 
 endmodule
