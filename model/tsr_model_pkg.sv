@@ -197,6 +197,7 @@ package tsr_model_pkg;
     int channel;
     logic [12:0] out_pid;
     logic [3:0] cc_sent;
+    int cap;                                     // CAP of its channel at the header
     ts_t expected;                               // rewritten, PCR not yet corrected
     longint t_header;
     longint t_end;
@@ -277,6 +278,7 @@ package tsr_model_pkg;
       x.id = id;
       x.group = group;
       x.channel = e_channel(previous);
+      x.cap = cap[x.channel];
       x.out_pid = e_out_pid(previous);
       x.t_header = t_header;
       hits++;
@@ -337,15 +339,15 @@ package tsr_model_pkg;
     function bit drop_allowed(tsr_expect x);
       if (x.ended && x.aborted)
         return 1;
-      return channel_count(x.channel, x, 1) >= cap[x.channel] || slots_held(x, 1) >= SLOTS;
+      return channel_count(x.channel, x, 1) >= x.cap || slots_held(x, 1) >= SLOTS;
     endfunction
 
     // Whether x could not have passed the cap or found a slot.
     function bit enqueue_impossible(tsr_expect x, output string why);
       int n = channel_count(x.channel, x, 0);
       int held = slots_held(x, 0);
-      if (n >= cap[x.channel]) begin
-        $sformat(why, "channel %0d held at least %0d packets against cap %0d", x.channel, n, cap[x.channel]);
+      if (n >= x.cap) begin
+        $sformat(why, "channel %0d held at least %0d packets against cap %0d", x.channel, n, x.cap);
         return 1;
       end
       if (held >= SLOTS) begin

@@ -774,7 +774,7 @@ module froghopper_tsr_tb;
       if (!groups[g].drop_allowed(skipped[i]))
         fail($sformatf("eg%0d: packet %0d on channel %0d (header %0d) dropped with at most %0d queued (cap %0d) and %0d slots held",
                        g, skipped[i].id, channel, skipped[i].t_header, groups[g].channel_count(channel, skipped[i], 1),
-                       groups[g].cap[channel], groups[g].slots_held(skipped[i], 1)));
+                       skipped[i].cap, groups[g].slots_held(skipped[i], 1)));
     end
     if (x == null) begin
       foreach (groups[g].waiting[i])
@@ -1147,6 +1147,13 @@ module froghopper_tsr_tb;
     endtask
 
 
+    task automatic set_depth(int channel, int depth);
+      write_expect(BROADCAST, g_depth(channel), depth);
+      for (int g = 0; g < GROUPS; g++)
+        groups[g].depth[channel] = depth;
+    endtask
+
+
     task automatic open_pacing(int block = BROADCAST);
       for (int c = 0; c < CHANNELS; c++)
         set_pacing(block, c, 'hFFFF, 'hFF_FFFF);
@@ -1254,7 +1261,7 @@ module froghopper_tsr_tb;
     endtask
 
 
-    task automatic check_group_counters(int g);
+    task automatic check_group_counters(int g, bit channels);
       logic [31:0] value;
       logic [31:0] drop_miss, drop_cap, drop_full, drop_abort;
       longint enqueued_total = 0;
@@ -1289,7 +1296,9 @@ module froghopper_tsr_tb;
       check_equal($sformatf("group %0d DROP_MISS", g), drop_miss, groups[g].misses);
       for (int c = 0; c < CHANNELS; c++) begin
         emitted_total += groups[g].emitted[c];
-        if (!used[c])
+        if (!channels)
+          enqueued_total += groups[g].emitted[c];
+        if (!used[c] || !channels)
           continue;
         read_value(g, g_enqueued(c), value);
         check_equal($sformatf("group %0d ENQUEUED[%0d]", g, c), value, groups[g].emitted[c]);
@@ -1310,17 +1319,11 @@ module froghopper_tsr_tb;
     endtask
 
 
-    // Groups 0 and 7 and one more by seed get every counter, the others the miss and free-slot counts.
-    task automatic check_counters();
-      int extra = 1 + seed % (GROUPS - 2);
+    // Without channels, ENQUEUED and QUEUE are not read, and the packets sent stand in for ENQUEUED.
+    task automatic check_counters(bit channels = 1);
       check_port_counters();
       for (int g = 0; g < GROUPS; g++)
-        if (g == 0 || g == GROUPS - 1 || g == extra) begin
-          check_group_counters(g);
-        end else begin
-          read_expect(g, G_DROP_MISS, groups[g].misses);
-          read_expect(g, G_FREE_SLOTS, SLOTS);
-        end
+        check_group_counters(g, channels);
     endtask
 
 
@@ -1382,7 +1385,7 @@ module froghopper_tsr_tb;
       $display("FIGURE cycles_per_packet %0.3f", bus_figure > group_figure ? bus_figure : group_figure);
       if ((bus_figure > group_figure ? bus_figure : group_figure) > 12.0)
         fail("throughput below one packet every 12 cycles");
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -1404,6 +1407,14 @@ module froghopper_tsr_tb;
           load_stream(BROADCAST, s, 0, 0, 0, CHANNELS + 3);
         end
       end
+
+      // Two streams in way 1 of sets that hold one stream. Near misses of a stream (tag or PID changed
+      // in two bits that cancel in the hash) fall in the same set and must not hit.
+      for (int j = 0, added = 0; j < 14 && added < 2; j++)
+        if (stim.set_use[stim.stream_set(j)] == 1) begin
+          load_stream(BROADCAST, stim.add_stream(stim.rng.range(0, CHANNELS - 1), stim.stream_set(j)));
+          added++;
+        end
       open_pacing();
       for (int k = 0; k < 4; k++)
         set_cap(BROADCAST, stim.rng.range(0, CHANNELS - 1), stim.rng.range(1, 4));
@@ -1421,6 +1432,12 @@ module froghopper_tsr_tb;
         pick = stim.rng.range(0, 19);
         if (pick == 0)
           send(port, 16'(stim.rng.next()), stim.build_packet(13'(stim.rng.next()), 2'b01, 4'(stim.rng.next())), gap);
+        else if (pick == 5 && stim.rng.chance(50))
+          send(port, stim.streams[index].tag ^ 16'h0101,
+               stim.build_packet(stim.streams[index].pid, 2'b01, 4'(stim.rng.next())), gap);
+        else if (pick == 5)
+          send(port, stim.streams[index].tag,
+               stim.build_packet(stim.streams[index].pid ^ 13'h0101, 2'b01, 4'(stim.rng.next())), gap);
         else if (pick == 1)
           send_stream(port, index, gap, 2'b10, 0, 1);
         else if (pick == 2)
@@ -1481,19 +1498,70 @@ module froghopper_tsr_tb;
       for (int i = 0; i < 8; i++)
         send_stream(0, a, 0, 2'b01, 0, 0, i == 2 ? SHORT : (i == 5 ? LONG : NORMAL), i == 2 ? 6 : 1);
       wait_ingress_idle();
-      drain();
+      drain(0);
+
+      // Every channel at cap 1 takes an aborted packet, then a one-beat packet, then one that must pass the
+      // cap. The one-beat packets carry no payload, so the entry stays the same whether they update it or not.
+      begin
+        int all[CHANNELS];
+        int kinds[4] = '{SHORT, LONG, SOP_MID, SHORT};
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          all[ch] = ch == 1 ? a : (ch == 2 ? b : (ch == 3 ? c : stim.add_stream(ch)));
+          if (ch == 0 || ch > 3)
+            load_stream(BROADCAST, all[ch]);
+          set_cap(BROADCAST, ch, 1);
+        end
+        for (int ch = 0; ch < CHANNELS; ch++)
+          send_stream(ch % 2, all[ch], 0, 2'b01, 0, 0, kinds[ch % 4], kinds[ch % 4] == LONG ? ch % 3 : 1 + ch % 10);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          send_stream(ch % 2, all[ch], 0, 2'b10, 0, 0, SHORT, 0);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          send_stream(ch % 2, all[ch]);
+        wait_ingress_idle();
+        drain(0);
+
+        // Caps of 1 to 3, different for any two channels whose numbers differ in one bit, and one
+        // packet over the cap on every channel while a DEPTH of 0 keeps every packet in the group.
+        for (int ch = 0; ch < CHANNELS; ch++)
+          set_depth(ch, 0);
+        wait_cycles(2 * mclk_period);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          set_cap(BROADCAST, ch, 1 + ch % 3);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          for (int k = 0; k < 2 + ch % 3; k++)
+            send_stream(k % 2, all[ch]);
+        wait_ingress_idle();
+        wait_cycles(30);
+        for (int g = 0; g < GROUPS; g++) begin
+          read_expect(g, G_DROP_CAP, CHANNELS);
+          read_expect(g, G_DROP_FULL, 0);
+          read_expect(g, G_DROP_ABORT, groups[g].aborted_hits);
+          read_expect(g, G_FREE_SLOTS, SLOTS - 2 * CHANNELS);
+        end
+        for (int ch = 0; ch < CHANNELS; ch++)
+          set_depth(ch, 'hFF_FFFF);
+      end
+      drain(0);
       check_counters();
     endtask
 
 
     task automatic expect_group_state(string step, int free, int cap_drops, int full_drops, int abort_drops);
-      for (int g = 0; g < GROUPS; g += 7) begin
+      for (int g = 0; g < GROUPS; g++) begin
         read_expect(g, G_FREE_SLOTS, free);
         read_expect(g, G_DROP_CAP, cap_drops);
         read_expect(g, G_DROP_FULL, full_drops);
         read_expect(g, G_DROP_ABORT, abort_drops);
       end
       note($sformatf("%s checked", step));
+    endtask
+
+
+    task automatic expect_channel_state(int channel, int queue, int enqueued);
+      for (int g = 0; g < GROUPS; g++) begin
+        read_expect(g, g_queue(channel), queue);
+        read_expect(g, g_enqueued(channel), enqueued);
+      end
     endtask
 
 
@@ -1506,23 +1574,28 @@ module froghopper_tsr_tb;
         load_stream(BROADCAST, s[i]);
       end
 
+      // Aborted packets go ahead of the packets that take slots, on one port, so that every slot is
+      // taken once by a packet that gives it back.
       set_cap(BROADCAST, 0, 3);
-      for (int i = 0; i < 5; i++)
-        send_stream(i % 2, s[0]);
+      for (int i = 0; i < 5; i++) begin
+        if (i < 3)
+          send_stream(0, s[0], 0, 2'b01, 0, 0, LONG, 0);
+        send_stream(0, s[0]);
+      end
       wait_ingress_idle();
       wait_cycles(30);
-      read_expect(0, g_queue(0), 3);
-      read_expect(7, g_enqueued(0), 3);
-      expect_group_state("cap 3", SLOTS - 3, 2, 0, 0);
+      expect_channel_state(0, 3, 3);
+      expect_group_state("cap 3", SLOTS - 3, 2, 0, 3);
 
       set_cap(BROADCAST, 1, 1);
+      send_stream(0, s[1], 0, 2'b01, 0, 0, LONG, 0);
+      wait_ingress_idle();
       for (int i = 0; i < 4; i++)
         send_stream(i % 2, s[1]);
       wait_ingress_idle();
       wait_cycles(30);
-      read_expect(3, g_queue(1), 1);
-      read_expect(3, g_enqueued(1), 1);
-      expect_group_state("cap 1, back to back", SLOTS - 4, 5, 0, 0);
+      expect_channel_state(1, 1, 1);
+      expect_group_state("cap 1, back to back", SLOTS - 4, 5, 0, 4);
 
       // an aborted packet gives its count back to the header right behind it
       set_cap(BROADCAST, 2, 1);
@@ -1530,36 +1603,42 @@ module froghopper_tsr_tb;
       send_stream(0, s[2]);
       wait_ingress_idle();
       wait_cycles(30);
-      read_expect(0, g_queue(2), 1);
-      expect_group_state("abort then hit at cap 1", SLOTS - 5, 5, 0, 1);
+      expect_channel_state(2, 1, 1);
+      expect_group_state("abort then hit at cap 1", SLOTS - 5, 5, 0, 5);
       set_cap(BROADCAST, 2, SLOTS);
 
-      // fill to 79 slots, then a miss and a hit: the hit takes the last slot
-      for (int i = 0; i < SLOTS - 6; i++)
-        send_stream(i % 2, s[2]);
+      // fill to 79 slots on channel 0, each packet behind an aborted one, then a miss and a hit: the
+      // hit takes the last slot
+      set_cap(BROADCAST, 0, SLOTS);
+      for (int i = 0; i < SLOTS - 6; i++) begin
+        send_stream(0, s[0], 0, 2'b01, 0, 0, LONG, 0);
+        send_stream(0, s[0]);
+      end
       wait_ingress_idle();
       wait_cycles(30);
-      expect_group_state("79 slots held", 1, 5, 0, 1);
+      expect_channel_state(0, SLOTS - 3, SLOTS - 3);
+      expect_group_state("79 slots held", 1, 5, 0, SLOTS - 1);
       send(0, 16'(stim.rng.next()), stim.build_packet(13'(stim.rng.next()), 2'b01, 0));
       send_stream(0, s[3]);
       send_stream(0, s[3]);
       wait_ingress_idle();
       wait_cycles(30);
-      expect_group_state("miss, hit into the last slot, then full", 0, 5, 1, 1);
-      read_expect(5, G_DROP_MISS, 1);
+      expect_group_state("miss, hit into the last slot, then full", 0, 5, 1, SLOTS - 1);
+      for (int g = 0; g < GROUPS; g++)
+        read_expect(g, G_DROP_MISS, 1);
 
       // free one slot, then an aborted packet into it with a hit right behind
       set_pacing(BROADCAST, 3, 48128, 48128);
       wait_cycles(2 * mclk_period + 200);
       set_pacing(BROADCAST, 3, 0, 0);
       wait_cycles(2 * mclk_period + 20);
-      expect_group_state("one packet sent", 1, 5, 1, 1);
+      expect_group_state("one packet sent", 1, 5, 1, SLOTS - 1);
       send_stream(0, s[2], 0, 2'b01, 0, 0, LONG, 0);
       send_stream(0, s[3]);
       send_stream(0, s[3]);
       wait_ingress_idle();
       wait_cycles(30);
-      expect_group_state("abort into the last slot, hit behind it, then full", 0, 5, 2, 2);
+      expect_group_state("abort into the last slot, hit behind it, then full", 0, 5, 2, SLOTS);
       drain();
       check_counters();
     endtask
@@ -1651,7 +1730,7 @@ module froghopper_tsr_tb;
         end
         note($sformatf("offset %0d: write issued at %0d, answered at %0d, group 0 saw the new entry in %0d of %0d",
                        offset, issue, response, new_count[0], burst));
-        for (int g = 0; g < GROUPS; g += 7) begin
+        for (int g = offset % 4; g < GROUPS; g += 4) begin
           read_entry(g, stim.streams[s].way, set, seen);
           if (seen[63:E_OCC_LSB + 4] !== new_entry[63:E_OCC_LSB + 4] && seen[61:0] !== new_entry[61:0])
             fail($sformatf("offset %0d group %0d: entry %h read back, written %h", offset, g, seen, new_entry));
@@ -1697,7 +1776,7 @@ module froghopper_tsr_tb;
       open_pacing();
       for (int i = 0; i < 4; i++)
         send_stream(i % 2, t);
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -1787,7 +1866,7 @@ module froghopper_tsr_tb;
       send_and_wait(s3, 2'b01);
       send_and_wait(s3, 2'b01);
       expect_sent_cc("input counter wrap", 2);
-      for (int g = 0; g < GROUPS; g += 7) begin
+      for (int g = 0; g < GROUPS; g++) begin
         read_entry(g, stim.streams[s1].way, stim.stream_set(s1), seen);
         if (seen !== groups[g].table_way[stim.streams[s1].way][stim.stream_set(s1)])
           fail($sformatf("group %0d: entry after the counter sequence %h, expected %h", g, seen,
@@ -1822,8 +1901,76 @@ module froghopper_tsr_tb;
       pcr_case(s1, 33'h1_FFFF_FFFF, 9'd250, 300, 33'h0_0000_0002, 9'd141);
       pcr_case(s1, 33'h0_ABCD_0123, 9'd299, 700, 33'h0_ABCD_012A, 9'd44);
       mclk_auto = 1;
-      drain();
+      drain(0);
       check_counters();
+    endtask
+
+
+    task automatic pulse_master_clock(int steps);
+      mclk_requests = steps;
+      while (mclk_requests > 0)
+        @(posedge clk);
+      wait_cycles(30);
+    endtask
+
+
+    task automatic expect_tokens(string step, longint expected[CHANNELS]);
+      for (int g = 0; g < GROUPS; g++)
+        for (int ch = 0; ch < CHANNELS; ch++)
+          read_expect(g, g_tokens(ch), 32'(expected[ch]));
+      note($sformatf("%s: TOKENS checked in every group and channel", step));
+    endtask
+
+
+    // Two packets on every channel wait behind a stalled egress, then leave in round-robin order. The
+    // master clock is stopped, so no refill lands between the picks.
+    task automatic round_robin_all(int s[CHANNELS]);
+      int target[GROUPS];
+      for (int g = 0; g < GROUPS; g++) begin
+        eg_stall[g] = 1;
+        target[g] = mon_packets[g] + 2 * CHANNELS;
+      end
+      for (int i = 0; i < 2 * CHANNELS; i++)
+        send_stream(i % 2, s[i % CHANNELS]);
+      wait_ingress_idle();
+      wait_cycles(60);
+      for (int g = 0; g < GROUPS; g++) begin
+        sent_order[g].delete();
+        eg_stall[g] = 0;
+      end
+      for (int waited = 0; waited < 4000; waited += 20) begin
+        bit done = 1;
+        for (int g = 0; g < GROUPS; g++)
+          done &= mon_packets[g] >= target[g];
+        if (done)
+          break;
+        wait_cycles(20);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        int left[CHANNELS];
+        int last;
+        if (sent_order[g].size() != 2 * CHANNELS) begin
+          fail($sformatf("group %0d sent %0d of %0d backed-up packets", g, sent_order[g].size(), 2 * CHANNELS));
+          continue;
+        end
+        foreach (left[ch])
+          left[ch] = 2;
+        last = sent_order[g][0];
+        left[last]--;
+        for (int i = 1; i < 2 * CHANNELS; i++) begin
+          int want = -1;
+          for (int k = 1; k <= CHANNELS && want < 0; k++)
+            if (left[(last + k) % CHANNELS] > 0)
+              want = (last + k) % CHANNELS;
+          if (sent_order[g][i] != want) begin
+            fail($sformatf("group %0d: pick %0d went to channel %0d, round robin after %0d gives %0d", g, i,
+                           sent_order[g][i], last, want));
+            break;
+          end
+          last = want;
+          left[last]--;
+        end
+      end
     endtask
 
 
@@ -1832,9 +1979,9 @@ module froghopper_tsr_tb;
       longint tokens = 0;
       int queued = 3;
       int sent = 0;
-      int used[4] = '{1, 4, 7, 12};
-      int count[CHANNELS];
-      int measured;
+      longint rate[CHANNELS];
+      longint depth[CHANNELS];
+      longint expected[CHANNELS];
       start_up();
       for (int c = 0; c < CHANNELS; c++) begin
         s[c] = stim.add_stream(c);
@@ -1850,7 +1997,6 @@ module froghopper_tsr_tb;
       wait_ingress_idle();
       wait_cycles(100);
       for (int step = 1; step <= 14; step++) begin
-        logic [31:0] value;
         if (step == 11) begin
           set_pacing(BROADCAST, 3, 30000, 50000);
           send_stream(0, s[3]);
@@ -1867,62 +2013,64 @@ module froghopper_tsr_tb;
           queued--;
           sent++;
         end
-        for (int g = 0; g < GROUPS; g += 5) begin
-          read_expect(g, g_tokens(3), 32'(tokens));
+        for (int g = 0; g < GROUPS; g++)
           check_equal($sformatf("step %0d group %0d packets sent on channel 3", step, g), groups[g].emitted[3], sent);
-        end
-        read_expect(2, g_tokens(5), step * 7000 < 20000 ? step * 7000 : 20000);
+        read_expect(step % GROUPS, g_tokens(3), 32'(tokens));
+        read_expect((step + 3) % GROUPS, g_tokens(5), step * 7000 < 20000 ? step * 7000 : 20000);
       end
       mclk_auto = 1;
       drain();
 
-      // round robin with four channels backed up
-      for (int g = 0; g < GROUPS; g++)
-        eg_stall[g] = 1;
-      foreach (count[c])
-        count[c] = 0;
-      for (int i = 0; i < 12; i++) begin
-        int c;
-        c = used[stim.rng.range(0, 3)];
-        if (count[c] == 3)
-          c = used[i % 4];
-        while (count[c] == 3)
-          c = used[(stim.rng.range(0, 3))];
-        count[c]++;
-        send_stream(i % 2, s[c], 5);
+      // Deep buckets: emptied through a DEPTH of 0, then 253 steps at rates near the top of RATE, so that
+      // every bucket passes 2^23 without reaching DEPTH. The last two steps land one above a DEPTH and
+      // then one below the next.
+      mclk_auto = 0;
+      wait_cycles(2 * mclk_period);
+      for (int c = 0; c < CHANNELS; c++) begin
+        rate[c] = 'hF000 | stim.rng.range(0, 'hFFF) | (1 << (c % 16));
+        set_pacing(BROADCAST, c, rate[c], 0);
       end
-      wait_ingress_idle();
-      wait_cycles(6 * mclk_period);
-      for (int g = 0; g < GROUPS; g++)
-        sent_order[g].delete();
-      for (int g = 0; g < GROUPS; g++)
-        eg_stall[g] = 0;
-      wait_cycles(12 * 60);
-      for (int g = 0; g < GROUPS; g++) begin
-        int left[CHANNELS];
-        int last;
-        if (sent_order[g].size() != 12) begin
-          fail($sformatf("group %0d sent %0d of 12 backed-up packets", g, sent_order[g].size()));
-          continue;
+      pulse_master_clock(1);
+      for (int c = 0; c < CHANNELS; c++)
+        set_depth(c, 'hFF_FFFF);
+      pulse_master_clock(253);
+      for (int c = 0; c < CHANNELS; c++)
+        set_depth(c, 254 * rate[c] - 1);
+      pulse_master_clock(1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_depth(c, 255 * rate[c]);
+        expected[c] = 255 * rate[c] - 1;
+      end
+      pulse_master_clock(1);
+      expect_tokens("253 steps into a deep bucket, then one above and one below DEPTH", expected);
+
+      // Each bucket is cut down, lands one above a DEPTH and one below the next at a value V, and loses
+      // two packets. V is random in one round and its complement in the other, so that every bit of
+      // the bucket and the low ten bits of every pick result are seen at 0 and at 1 (the packet cost
+      // has none of those bits).
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          depth[c] = round == 0 ? stim.rng.range('h10_F000, 'hEF_0000) : ~depth[c] & 'hFF_FFFF;
+          set_depth(c, depth[c] - 2 * rate[c] + 1);
+          expected[c] = depth[c] - 2 * PACKET_COST;
         end
-        left = count;
-        last = sent_order[g][0];
-        left[last]--;
-        for (int i = 1; i < 12; i++) begin
-          int want;
-          want = -1;
-          for (int k = 1; k <= CHANNELS && want < 0; k++)
-            if (left[(last + k) % CHANNELS] > 0)
-              want = (last + k) % CHANNELS;
-          if (sent_order[g][i] != want) begin
-            fail($sformatf("group %0d: pick %0d went to channel %0d, round robin after %0d gives %0d", g, i,
-                           sent_order[g][i], last, want));
-            break;
-          end
-          last = want;
-          left[last]--;
+        pulse_master_clock(1);
+        for (int c = 0; c < CHANNELS; c++)
+          set_depth(c, depth[c] - rate[c]);
+        pulse_master_clock(1);
+        for (int c = 0; c < CHANNELS; c++)
+          set_depth(c, depth[c] + 1);
+        pulse_master_clock(1);
+        round_robin_all(s);
+        expect_tokens(round == 0 ? "two picks after a random value" : "two picks after its complement", expected);
+        if (round == 0) begin
+          for (int c = 0; c < CHANNELS; c++)
+            set_depth(c, 'hFF_FFFF);
+          pulse_master_clock(260);
         end
       end
+      mclk_auto = 1;
+      wait_cycles(2 * mclk_period);
 
       // a packet linked to a channel as its only packet is taken, swept over the cycle of the take
       begin
@@ -1952,8 +2100,10 @@ module froghopper_tsr_tb;
           wait_cycles(120);
         end
       end
-      drain();
-      check_counters();
+      drain(0);
+
+      // The backpressure run reads the channel counters after traffic on every channel.
+      check_counters(0);
     endtask
 
 
@@ -1969,7 +2119,7 @@ module froghopper_tsr_tb;
         send_stream(stim.rng.range(0, 1), stim.rng.range(0, CHANNELS - 1), stim.rng.chance(50) ? 0 : stim.rng.range(1, 40),
                     stim.rng.chance(20) ? 2'b11 : 2'b01, 0, 1);
       wait_ingress_idle();
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -2065,7 +2215,7 @@ module froghopper_tsr_tb;
       open_pacing();
       for (int i = 0; i < packets; i++)
         send_stream(i % 2, s[stim.rng.range(0, 3)], 0, stim.rng.chance(50) ? 2'b11 : 2'b01, 0, 1);
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -2124,7 +2274,7 @@ module froghopper_tsr_tb;
       read_expect(0, G_SCRATCH, 32'hA0A0_1111);
       read_expect(7, G_SCRATCH, 32'h0707_BEEF);
       wait_ingress_idle();
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -2182,7 +2332,7 @@ module froghopper_tsr_tb;
       if (value > 40)
         fail($sformatf("header to word 0 latency %0d cycles, above 40", value));
       $display("FIGURE header_to_word0_cycles %0d", value);
-      drain();
+      drain(0);
       check_counters();
     endtask
 
@@ -2214,6 +2364,46 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // CAP, RATE and DEPTH of every channel in every group: the reset values, then values written to every
+    // group at once. Each value is distinct per channel and has the bits opposite to the reset value,
+    // apart from one or two bits that tell the channels apart, and sets every bit above its field.
+    task automatic sweep_channel_settings();
+      logic [31:0] value[CHANNELS][3];
+      logic [31:0] mask[3] = '{32'h7F, 32'hFFFF, 32'hFF_FFFF};
+      int ready = axi_ready_percent;
+      int pairs = 0;
+      axi_ready_percent = 100;
+      for (int g = 0; g < GROUPS; g++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          read_expect(g, g_cap(c), SLOTS);
+          read_expect(g, g_rate(c), 0);
+          read_expect(g, g_depth(c), 0);
+        end
+      for (int c = 0; c < CHANNELS; c++) begin
+        value[c][0] = ~32'h7F | (7'(~SLOTS));
+        value[c][1] = 32'hFFFF_FFFF ^ (32'd1 << (c % 16));
+        value[c][2] = 32'hFFFF_FFFF ^ (32'd1 << c);
+        if (c >= 16)
+          value[c][1] ^= 32'd1 << ((c + 8) % 16);
+      end
+      for (int i = 0; i < 7; i++)
+        value[1 + i][0] ^= 32'd1 << i;
+      for (int i = 0; i < 7 && pairs < CHANNELS - 8; i++)
+        for (int j = i + 1; j < 7 && pairs < CHANNELS - 8; j++) begin
+          value[8 + pairs][0] ^= (32'd1 << i) | (32'd1 << j);
+          pairs++;
+        end
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < 3; k++)
+          write_expect(BROADCAST, g_cap(c) + 4 * k, value[c][k]);
+      for (int g = 0; g < GROUPS; g++)
+        for (int c = 0; c < CHANNELS; c++)
+          for (int k = 0; k < 3; k++)
+            read_expect(g, g_cap(c) + 4 * k, value[c][k] & mask[k]);
+      axi_ready_percent = ready;
+    endtask
+
+
     task automatic test_registers();
       logic [31:0] value;
       logic [1:0] resp;
@@ -2236,7 +2426,7 @@ module froghopper_tsr_tb;
         for (int k = 0; k < 4; k++)
           check_ro(TOP, t_port(p, k), 0);
 
-      // groups: every register in group 0, the first and last channel elsewhere
+      // groups: the read-only channel registers of every channel in group 0, of the last one elsewhere
       for (int g = 0; g < GROUPS; g++) begin
         check_ro(g, G_STATUS, 1);
         check_rw(g, G_SCRATCH, 32'hFFFF_FFFF, 0);
@@ -2247,19 +2437,21 @@ module froghopper_tsr_tb;
         for (int offset = G_DROP_MISS; offset <= G_DROP_ABORT; offset += 4)
           check_ro(g, offset, 0);
         for (int c = 0; c < CHANNELS; c++) begin
-          if (g != 0 && c != 0 && c != CHANNELS - 1)
-            continue;
-          check_rw(g, g_cap(c), 32'h7F, SLOTS);
-          check_rw(g, g_rate(c), 32'hFFFF, 0);
-          check_rw(g, g_depth(c), 32'hFF_FFFF, 0);
-          check_ro(g, g_queue(c), 0);
-          check_ro(g, g_enqueued(c), 0);
-          check_ro(g, g_tokens(c), 0);
+          if (c == CHANNELS - 1) begin
+            check_ro(g, g_queue(c), 0);
+            check_ro(g, g_enqueued(c), 0);
+            check_ro(g, g_tokens(c), 0);
+          end else if (g == 0) begin
+            read_expect(g, g_queue(c), 0);
+            read_expect(g, g_enqueued(c), 0);
+            read_expect(g, g_tokens(c), 0);
+          end
         end
         write_expect(g, G_TABLE_CMD, 0, SLVERR);
         write_expect(g, G_TABLE_CMD, 3, SLVERR);
         read_expect(g, G_TABLE_CMD, 0, SLVERR);
       end
+      sweep_channel_settings();
 
       // refused accesses change nothing
       write_expect(4, G_SCRATCH, 32'h4444_4444);
@@ -2307,7 +2499,7 @@ module froghopper_tsr_tb;
       write_expect(BROADCAST, g_cap(2), SLOTS);
 
       // ordering
-      for (int g = 0; g < GROUPS; g += 7) begin
+      for (int g = 0; g < GROUPS; g++) begin
         write_expect(g, G_SCRATCH, 32'hC0DE_0000 + g);
         read_expect(g, G_SCRATCH, 32'hC0DE_0000 + g);
         write_read_same_edge(g, G_SCRATCH, 32'hD00D_0000 + g);
