@@ -356,3 +356,19 @@ budget-table:
 test-flat-timing:
 	BUILD=$(BUILD) MAKE="$(MAKE)" FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
 	    FLAT_PARTITION_SPEF_DIR=$(FLAT_PARTITION_SPEF_DIR) scripts/test_flat_timing.sh
+
+# SIGN-OFF
+# Rebuilds every level to GDS, signs off the partition before the top (the top's check
+# "levels" reads the partition's run), then runs the project's own checks on the results.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) final-service_group views-service_group final-froghopper_tsr || status=1; \
+	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks sim-checks flat-timing || status=1; \
+	$(MAKE) -k scan-sim-froghopper_tsr NETLIST=$(BUILD)/froghopper_tsr/6_final.v || status=1; \
+	exit $$status

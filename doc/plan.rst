@@ -378,6 +378,28 @@ Scan and test
   west edge, and the top has 16 of its own, so ``scan_in`` and ``scan_out`` are 176 bits.
 - Clock gates carry ``scan_en`` on their test enable.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cebba87, once both levels had been routed, the first sign-off
+runs had asked for their last RTL change (the assertions' wait for a first reset), and the
+benches covered 99.7% of lines and 99.4% of branches. A later RTL change needs a
+reason from a report, a review finding or a failing test, written in its commit. The
+outlines at freeze are those derived under Main sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - outline (um)
+   * - ``service_group``
+     - 168.10 x 112.05 (415 rows x 3,113 sites)
+     - 170.26 x 114.21
+   * - ``froghopper_tsr``
+     - 195.32 x 971.46
+     - 197.48 x 973.62
+
 Sign-off
 --------
 
