@@ -70,7 +70,7 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - After ``rst_n`` every group writes 0 to all 256 sets of both ways, with ingress
        ready low until it ends. Every clock gate's enable includes the reset.
-     - ``core_reset``; four-state reset simulation (not built yet)
+     - ``core_reset``; four-state reset simulation (``make reset-sim-LEVEL``)
    * - 8
      - Each group counted master time itself. A group leaving reset one cycle late sees a
        residence of 2^32 - 1 ticks for a packet stamped just before, and moves its PCR by
@@ -85,14 +85,16 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - Bumps are points on the M9 straps under their pads, and the 3% is shared as 0.5% in
        the group and 2.5% at the top.
-     - static drop at both levels (not run yet)
+     - sign-off static drop: 0.37% in the partition, 0.90% at the top on its first routed
+       layout
    * - 10
      - The top's ``clk`` registers are late by the groups' insertion delay, about 350 ps,
        while the small ``aclk`` tree arrives near 70 ps. Hold between bridge and ring
        misses by about 200 ps on some 80 bits.
      - medium
      - The ``aclk`` tree is given the insertion delay of the top's ``clk`` registers.
-     - flat timing at both corners (not run yet)
+     - flat timing (run 11): ``aclk`` reaches the bridge 25.7 ps before ``clk`` reaches the
+       ring master at SS, 30.8 ps at FF
    * - 11
      - With eight 111 um groups and 6 um channels in 930 um, group 0's ring input lies on
        the die edge, and the ring master at mid-height cannot reach it: the top has no
@@ -100,7 +102,7 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - Strips of about 8 um north and south of the column hold the ring's end registers,
        and the die grows to about 192 x 950 um.
-     - floorplan check; flat timing of the ring ports (not run yet)
+     - top floorplan (run 09); flat timing of the ring ports (run 11)
    * - 12
      - A short packet on a busy port: sop, then eop on beat 5, then a new sop. Ownership
        lasts to beat 12 and the grant moves only then, so the port waits for a grant that
