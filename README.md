@@ -57,7 +57,7 @@ which is the project's sign-off.
 - `bash .ci/run` is the test command: the sign-off's lock, design, bench, coverage and
   mutant checks at both levels, the partition's flow through placement with its equivalence
   proof and floorplan checks, the top's synthesis, and the early sign-off of both levels. It
-  takes about 40 minutes, over the 20 that CI aims at, because the two mutant checks take
+  takes about 30 minutes on 15 cores, over the 20 that CI aims at, because the mutant checks take
   most of it.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS;
   `make place-LEVEL` stops at placement.
