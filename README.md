@@ -9,10 +9,11 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is not signed off.** Both levels are routed to GDS. The partition's first
-whole sign-off run failed four checks, three of which passed once fixed; the top has passed
-structure, sdc, slack and lvs on its current layout, and its other checks are still to be
-run. The open items, each with its figure, are in `signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS. The partition's whole
+sign-off run on its current GDS passes 28 checks and fails only record, since its figures
+were not yet recorded in `runs/signoff.csv`. The top has passed structure, sdc, slack and
+lvs on its current layout, and its other checks are still to be run. The open items, each
+with its figure, are in `signoff/pending`.
 
 ## Targets and results
 
