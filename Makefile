@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD ?= build
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 export NUM_CORES
 
 include flow/kit.mk
@@ -23,6 +23,15 @@ $(BUILD)/stamps/%.sha256: % FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# Results of earlier stages count by content too: a stage that is run again and writes the same
+# bytes reruns nothing behind it.
+built = $(patsubst $(BUILD)/%,$(BUILD)/stamps/built/%.sha256,$(1))
+
+$(BUILD)/stamps/built/%.sha256: $(BUILD)/% FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 RTL_PACKAGE := rtl/tsr_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -84,16 +93,16 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 equivalence-$(1): $(BUILD)/$(1)/3_1_global.proved
 
 $(1)_FLOW_FILES := $(call content,flow/lib/common.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/config.tcl constraints/$(1).sdc flow/kit.mk $(wildcard tools/hooks/*.tcl)) $($(1)_BLOCK_VIEWS)
+    flow/$(1)/config.tcl constraints/$(1).sdc flow/kit.mk $(wildcard tools/hooks/*.tcl)) $(call built,$($(1)_BLOCK_VIEWS))
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(call content,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) \
+$(BUILD)/$(1)/2_floorplan.odb: $(call built,$(BUILD)/$(1)/1_synth.v) $(call content,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) \
     $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
 
-$(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/2_floorplan.odb $(call content,flow/$(1)/global_place.tcl) $$($(1)_FLOW_FILES)
+$(BUILD)/$(1)/3_1_global.odb: $(call built,$(BUILD)/$(1)/2_floorplan.odb) $(call content,flow/$(1)/global_place.tcl) $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),3_1_global,flow/$(1)/global_place.tcl)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_global.odb $(call content,flow/$(1)/detail_place.tcl) $$($(1)_FLOW_FILES)
+$(BUILD)/$(1)/3_place.odb: $(call built,$(BUILD)/$(1)/3_1_global.odb) $(call content,flow/$(1)/detail_place.tcl) $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),3_place,flow/$(1)/detail_place.tcl)
 
 $(BUILD)/$(1)/%.proved: $(BUILD)/$(1)/%.odb $(call content,tools/equivalence.sh scripts/strip_ports.py)
@@ -137,25 +146,25 @@ route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds
 
 $(1)_ROUTE_FILES := $$($(1)_FLOW_FILES) $(call content,flow/lib/clocked.tcl $(wildcard flow/$(1)/clocked.tcl)) \
-    $$($(1)_CORNER_VIEWS)
+    $$(call built,$$($(1)_CORNER_VIEWS))
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(call content,flow/$(1)/cts.tcl) $$($(1)_ROUTE_FILES)
+$(BUILD)/$(1)/4_cts.odb: $(call built,$(BUILD)/$(1)/3_place.odb) $(call content,flow/$(1)/cts.tcl) $$($(1)_ROUTE_FILES)
 	$$(call layout,$(1),4_cts,flow/$(1)/cts.tcl)
 
-$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(call content,flow/$(1)/global_route.tcl) $$($(1)_ROUTE_FILES)
+$(BUILD)/$(1)/5_1_grt.odb: $(call built,$(BUILD)/$(1)/4_cts.odb) $(call content,flow/$(1)/global_route.tcl) $$($(1)_ROUTE_FILES)
 	$$(call layout,$(1),5_1_grt,flow/$(1)/global_route.tcl)
 
-$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call content,flow/$(1)/detail_route.tcl) $$($(1)_ROUTE_FILES)
+$(BUILD)/$(1)/5_2_route.odb: $(call built,$(BUILD)/$(1)/5_1_grt.odb) $(call content,flow/$(1)/detail_route.tcl) $$($(1)_ROUTE_FILES)
 	$$(call layout,$(1),5_2_route,flow/$(1)/detail_route.tcl)
 
-$(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/5_2_route.odb $(call content,flow/$(1)/fill.tcl) $$($(1)_ROUTE_FILES)
+$(BUILD)/$(1)/6_1_fill.odb: $(call built,$(BUILD)/$(1)/$($(1)_ROUTED).odb) $(call content,flow/$(1)/fill.tcl) $$($(1)_ROUTE_FILES)
 	$$(call layout,$(1),6_1_fill,flow/$(1)/fill.tcl)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_1_fill.odb $(call content,flow/$(1)/final.tcl) $$($(1)_ROUTE_FILES)
+$(BUILD)/$(1)/6_final.odb: $(call built,$(BUILD)/$(1)/6_1_fill.odb) $(call content,flow/$(1)/final.tcl) $$($(1)_ROUTE_FILES)
 	$$(call layout,$(1),6_final,flow/$(1)/final.tcl)
 
 # The technology file names its LEFs from the DEF's folder, or the GDS loses its vias.
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $$($(1)_BLOCK_GDS)
+$(BUILD)/$(1)/6_final.gds: $(call built,$(BUILD)/$(1)/6_final.odb) $$(call built,$$($(1)_BLOCK_GDS))
 	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 	    --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) $(filter %.lef,$($(1)_BLOCK_VIEWS))
@@ -181,6 +190,16 @@ froghopper_tsr_CORNER_VIEWS := $(BUILD)/service_group/views/service_group_slow.l
 $(BUILD)/froghopper_tsr/%.odb: export BLOCK_SLOW_LIB_FILES = $(BUILD)/service_group/views/service_group_slow.lib
 $(BUILD)/froghopper_tsr/%.odb: export BLOCK_FAST_LIB_FILES = $(BUILD)/service_group/views/service_group_fast.lib
 
+# ECO
+# The top's routed database goes through a scripted ECO stage before fill (flow/froghopper_tsr/eco.tcl).
+service_group_ROUTED := 5_2_route
+froghopper_tsr_ROUTED := 5_3_eco
+.PHONY: eco-froghopper_tsr
+eco-froghopper_tsr: $(BUILD)/froghopper_tsr/5_3_eco.odb
+$(BUILD)/froghopper_tsr/5_3_eco.odb: $(call built,$(BUILD)/froghopper_tsr/5_2_route.odb) \
+    $(call content,flow/froghopper_tsr/eco.tcl) $(froghopper_tsr_ROUTE_FILES)
+	$(call layout,froghopper_tsr,5_3_eco,flow/froghopper_tsr/eco.tcl)
+
 $(eval $(call routing_rules,service_group))
 $(eval $(call routing_rules,froghopper_tsr))
 
@@ -201,11 +220,11 @@ $(VIEW_DIR)/service_group.sdc: $(call content,constraints/service_group.sdc)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' constraints/service_group.sdc > $@
 
-$(VIEW_DIR)/service_group.lef: $(BUILD)/service_group/6_final.odb $(VIEW_DIR)/service_group.sdc \
+$(VIEW_DIR)/service_group.lef: $(call built,$(BUILD)/service_group/6_final.odb) $(VIEW_DIR)/service_group.sdc \
     $(call content,flow/service_group/views.tcl)
 	$(call layout,service_group,views_lef,flow/service_group/views.tcl)
 
-$(VIEW_DIR)/service_group_%.lib: $(BUILD)/service_group/6_final.odb $(VIEW_DIR)/service_group.sdc \
+$(VIEW_DIR)/service_group_%.lib: $(call built,$(BUILD)/service_group/6_final.odb) $(VIEW_DIR)/service_group.sdc \
     $(call content,flow/service_group/views.tcl)
 	$(call layout,service_group,views_$*,flow/service_group/views.tcl)
 
@@ -267,7 +286,8 @@ MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 
 service_group_SCAN_OPTIONS := --hold scan_en=1
 service_group_SCAN_NEEDS := $(BUILD)/service_group/3_place.odb
-froghopper_tsr_SCAN_OPTIONS := --hold scan_en=1 --hold test_mode=1 --block $(BUILD)/service_group/3_place.v
+BLOCK_NETLIST ?= $(BUILD)/service_group/3_place.v
+froghopper_tsr_SCAN_OPTIONS = --hold scan_en=1 --hold test_mode=1 --block $(BLOCK_NETLIST)
 froghopper_tsr_SCAN_NEEDS := $(BUILD)/froghopper_tsr/3_place.odb $(BUILD)/service_group/3_place.odb
 
 # The groups take the reset at their first edge. At the top, egress valid is the last output
@@ -361,14 +381,33 @@ test-flat-timing:
 # Rebuilds every level to GDS, signs off the partition before the top (the top's check
 # "levels" reads the partition's run), then runs the project's own checks on the results.
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff own-checks final-sim-checks
 signoff:
 	status=0; \
 	$(MAKE) final-service_group views-service_group final-froghopper_tsr || status=1; \
-	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks sim-checks flat-timing || status=1; \
-	$(MAKE) -k scan-sim-froghopper_tsr NETLIST=$(BUILD)/froghopper_tsr/6_final.v || status=1; \
+	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The own checks of the final layouts and netlists. None rebuilds a layout stage.
+OWN_CHECKS := checks final-sim-checks flat-timing
+own-checks:
+	status=0; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
+	exit $$status
+
+FINAL_NETLIST = $(BUILD)/$(1)/6_final.v
+final-sim-checks:
+	status=0; \
+	$(MAKE) scan-sim-service_group NETLIST=$(call FINAL_NETLIST,service_group) || status=1; \
+	$(MAKE) scan-sim-froghopper_tsr NETLIST=$(call FINAL_NETLIST,froghopper_tsr) \
+	    BLOCK_NETLIST=$(call FINAL_NETLIST,service_group) || status=1; \
+	$(MAKE) reset-sim-service_group NETLIST=$(call FINAL_NETLIST,service_group) || status=1; \
+	$(MAKE) reset-sim-froghopper_tsr NETLIST=$(call FINAL_NETLIST,froghopper_tsr) || status=1; \
+	$(MAKE) latency-check || status=1; \
 	exit $$status

@@ -44,3 +44,8 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 10_route_service_group,service_group,detailed route,20.0,0.0,8.8,,0,4113.9
 10_route_service_group,service_group,final,20.0,0.0,8.8,,0,4113.9
 11_flat_timing,froghopper_tsr flat,final,-4.3,-4.3,9.2,,,
+12_eco_froghopper_tsr run 09 after ECO,froghopper_tsr,detailed route,5.1,0.0,9.7,,0,
+12_eco_froghopper_tsr rebuild,froghopper_tsr,clock tree,13.6,0.0,2.6,,,
+12_eco_froghopper_tsr rebuild,froghopper_tsr,global route,-0.1,-0.1,5.6,,,
+12_eco_froghopper_tsr rebuild,froghopper_tsr,detailed route,15.3,0.0,9.8,,0,
+12_eco_froghopper_tsr rebuild,froghopper_tsr,final,14.3,0.0,9.8,,0,
