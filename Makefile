@@ -274,6 +274,39 @@ test-checks: $(BUILD)/service_group/3_place.odb
 	    PNR_EXE=$(PNR_EXE) \
 	    scripts/test_checks.sh $(BUILD)/service_group/3_place.def $(SLOW_LIB_FILES)
 
+# The top's group column, channels, chains and layers, and its SLVT share. They read the layout
+# that exists and rebuild nothing. Another layout than the final one is given as CHECK_LAYOUT=PATH.
+TOP_ABSTRACT := $(BUILD)/service_group/views/service_group.lef
+TOP_TESTS := $(BUILD)/topcheck/tests
+check_top = CHECK_ABSTRACT=$(TOP_ABSTRACT) openroad -exit -no_init -threads 1 scripts/check_top.tcl
+# $(call expect_check_top,LAYOUT,EXIT,LOG)
+expect_check_top = code=0; CHECK_LAYOUT=$(1) $(check_top) > $(3) 2>&1 || code=$$?; \
+	echo "top check on $(notdir $(1)): exit $$code, expected $(2)"; [ $$code -eq $(2) ]
+
+.PHONY: checks-top test-checks-top
+checks-top: CHECK_LAYOUT ?= $(BUILD)/froghopper_tsr/6_final.def
+checks-top:
+	status=0; \
+	CHECK_LAYOUT=$(CHECK_LAYOUT) $(check_top) || status=$$?; \
+	python3 scripts/cell_share.py --def $(CHECK_LAYOUT) --limit-slvt $(SLVT_LIMIT) --block service_group \
+	    $(SLOW_LIB_FILES) || status=$$(( status > $$? ? status : $$? )); \
+	exit $$status
+
+# The top's check must pass the final and the placed layout, and fail on the bad one that
+# tests/cases/top_faults.tcl writes, with each line that the script expects.
+test-checks-top:
+	mkdir -p $(TOP_TESTS)
+	FAULT_SOURCE=$(BUILD)/froghopper_tsr/6_final.def FAULT_TARGET=$(TOP_TESTS)/bad.def CHECK_ABSTRACT=$(TOP_ABSTRACT) \
+	    openroad -exit -no_init -threads 1 tests/cases/top_faults.tcl > $(TOP_TESTS)/faults.log 2>&1
+	$(call expect_check_top,$(BUILD)/froghopper_tsr/6_final.def,0,$(TOP_TESTS)/final.log)
+	$(call expect_check_top,$(BUILD)/froghopper_tsr/3_place.def,0,$(TOP_TESTS)/placed.log)
+	grep -F "SKIP signal layers: not routed" $(TOP_TESTS)/placed.log
+	$(call expect_check_top,$(TOP_TESTS)/bad.def,1,$(TOP_TESTS)/bad.log)
+	grep -q '^# expect ' tests/cases/top_faults.tcl
+	sed -n 's/^# expect //p' tests/cases/top_faults.tcl | while read -r line; do \
+	    grep -qF -- "$$line" $(TOP_TESTS)/bad.log || { echo "no line: $$line"; exit 1; }; done
+	$(call expect_check_top,$(TOP_TESTS)/missing.def,2,$(TOP_TESTS)/missing.log)
+
 # SIMULATION CHECKS
 # Scan shift through every chain of a layout netlist, a four-state reset run of a netlist, and
 # the header latency of the RTL. Another netlist than the default is given as NETLIST=PATH.
@@ -395,7 +428,7 @@ signoff:
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
-OWN_CHECKS := checks final-sim-checks flat-timing
+OWN_CHECKS := checks checks-top final-sim-checks flat-timing
 own-checks:
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
