@@ -410,6 +410,66 @@ test-flat-timing:
 	BUILD=$(BUILD) MAKE="$(MAKE)" FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
 	    FLAT_PARTITION_SPEF_DIR=$(FLAT_PARTITION_SPEF_DIR) scripts/test_flat_timing.sh
 
+# CLOCK TREES
+# Skew and insertion delay of each level's routed tree, one session for each level and corner,
+# on the final netlists and parasitics that exist. Nothing is rebuilt, and a missing file stops
+# the check. The top reads the partition's result of the same corner, so the partition runs
+# first. A session exits with 1 when a rule is broken and with 2 when it cannot run.
+CLOCK_DIR := $(BUILD)/clockcheck
+CLOCK_THREADS ?= 3
+CLOCK_CORNERS := slow fast
+service_group_CLOCK_LEFS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)
+froghopper_tsr_CLOCK_LEFS := $(service_group_CLOCK_LEFS) $(VIEW_DIR)/service_group.lef
+froghopper_tsr_CLOCK_VIEW = $(VIEW_DIR)/service_group_$(1).lib
+
+# $(call clock_tree,LEVEL,CORNER,FOLDER)
+clock_tree = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_PARTITION=service_group CLOCK_PARTITION_COUNT=8 \
+    CLOCK_NETLIST=$(BUILD)/$(1)/6_final.v CLOCK_SPEF=$(BUILD)/$(1)/6_final.spef CLOCK_SDC=constraints/$(1).sdc \
+    CLOCK_LEF_FILES='$($(1)_CLOCK_LEFS)' \
+    CLOCK_LIB_FILES='$($(2)_LIB_FILES) $(MACRO_LIB_FILES) $(call $(1)_CLOCK_VIEW,$(2))' \
+    CLOCK_OUT=$(3)/$(1)_$(2).txt CLOCK_PARTITION_RESULT=$(3)/service_group_$(2).txt \
+    openroad -threads $(CLOCK_THREADS) -exit -no_init scripts/clock_tree.tcl > $(3)/$(1)_$(2).log 2>&1
+
+# $(call clock_lines,LOG)
+clock_lines = grep -E '^(PASS|FAIL|CANNOT RUN|(service_group|froghopper_tsr) (slow|fast) )' $(1) || true
+
+.PHONY: clock-check test-clock-check
+clock-check:
+	mkdir -p $(CLOCK_DIR)
+	worst=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach level,service_group froghopper_tsr, \
+	    code=0; $(call clock_tree,$(level),$(corner),$(CLOCK_DIR)) || code=$$?; \
+	    $(call clock_lines,$(CLOCK_DIR)/$(level)_$(corner).log); \
+	    echo "$(level) $(corner): exit $$code"; [ $$code -le $$worst ] || worst=$$code;)) \
+	exit $$worst
+
+# Each case runs one SS session in a folder of its own and must end with the given exit
+# status and line.
+# $(call clock_expect,NAME,STATUS,LINE,LEVEL,CASE)
+CLOCK_TEST_DIR := $(CLOCK_DIR)/tests
+clock_expect = code=0; CLOCK_CASE=$(5) $(call clock_tree,$(4),slow,$(CLOCK_TEST_DIR)/$(1)) || code=$$?; \
+    log=$(CLOCK_TEST_DIR)/$(1)/$(4)_slow.log; \
+    if [ $$code -eq $(2) ] && grep -qF -- '$(3)' $$log; then \
+        echo "PASS $(1): exit $$code, $$(grep -F -- '$(3)' $$log | head -1)"; \
+    else \
+        echo "FAIL $(1): exit $$code, expected $(2) and a line with '$(3)'"; tail -5 $$log; failed=1; \
+    fi
+
+# The check must fail on the bad inputs kept in tests/cases, and stop without the partition's
+# result. The cases at the top take the partition's result of a clean session.
+CLOCK_CASES := group_delay bridge_delay unreached
+test-clock-check:
+	rm -rf $(CLOCK_TEST_DIR)
+	mkdir -p $(addprefix $(CLOCK_TEST_DIR)/,$(CLOCK_CASES) no_partition)
+	$(call clock_tree,service_group,slow,$(CLOCK_TEST_DIR)) || [ $$? -eq 1 ]
+	for name in $(CLOCK_CASES); do cp $(CLOCK_TEST_DIR)/service_group_slow.txt $(CLOCK_TEST_DIR)/$$name/; done
+	failed=0; \
+	$(call clock_expect,group_delay,1,FAIL froghopper_tsr slow u_group_3:,froghopper_tsr,tests/cases/clock_group_delay.tcl); \
+	$(call clock_expect,bridge_delay,1,FAIL froghopper_tsr slow bridge:,froghopper_tsr,tests/cases/clock_bridge_delay.tcl); \
+	$(call clock_expect,unreached,1,FAIL service_group slow every register clock pin,service_group,tests/cases/clock_unreached.tcl); \
+	$(call clock_expect,no_partition,2,CANNOT RUN clock tree check: CLOCK_PARTITION_RESULT: cannot read,froghopper_tsr,); \
+	exit $$failed
+
 # SIGN-OFF
 # Rebuilds every level to GDS, signs off the partition before the top (the top's check
 # "levels" reads the partition's run), then runs the project's own checks on the results.
@@ -428,7 +488,7 @@ signoff:
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
-OWN_CHECKS := checks checks-top final-sim-checks flat-timing
+OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing
 own-checks:
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \

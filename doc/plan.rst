@@ -275,6 +275,9 @@ Clocking
 - ``aclk`` gets the same insertion delay as the top's ``clk`` registers, so the paths
   between bridge and ring master need no hold padding. They are timed as synchronous, since
   the clocks are related, and their skew is reported in the flat run.
+- Both rules are held to 5% of the ``clk`` period (48.8 ps) at SS and FF: a group's clock pin
+  arrival plus its own mean insertion against the mean at the top's ``clk`` registers, and
+  ``aclk`` at the bridge against ``clk`` at the ring master (``make clock-check``).
 - The spine's farthest tap is about 420 um from the source. With repeaters on M5 and M7
   that path takes about 580 ps of the 977 ps period at SS. The centre taps see early data,
   so their hold is repaired there.
