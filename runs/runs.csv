@@ -49,3 +49,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 12_eco_froghopper_tsr rebuild,froghopper_tsr,global route,-0.1,-0.1,5.6,,,
 12_eco_froghopper_tsr rebuild,froghopper_tsr,detailed route,15.3,0.0,9.8,,0,
 12_eco_froghopper_tsr rebuild,froghopper_tsr,final,14.3,0.0,9.8,,0,
+13_signoff service_group,service_group,sign-off,30.5,,9.2,,0,4113.9
+13_signoff froghopper_tsr,froghopper_tsr,sign-off,7.4,,9.2,,0,2303.3
+13_signoff flat,froghopper_tsr flat,final,26.4,0.0,7.6,,,
