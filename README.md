@@ -9,30 +9,31 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is not signed off.** Both levels are routed to GDS. The partition's whole
-sign-off run on its current GDS passes 28 checks and fails only record, since its figures
-were not yet recorded in `runs/signoff.csv`. The top has passed structure, sdc, slack and
-lvs on its current layout, and its other checks are still to be run. The open items, each
-with its figure, are in `signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS, and `make signoff` has run
+from a clean checkout (run 13). The partition gives SIGNOFF PASS. The top passes 24 of the
+sign-off's checks, drc, lvs and slack among them, and misses two: static drop (4.91% against
+2.5%) and gate-level simulation from two random starts. The project's own checks all pass.
+The open items, each with its figure, are in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| bus cycles per packet, both links saturated | at most 12 | 12.0 | bench `workload` (sign-off bench check) |
-| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | `make latency-check` |
-| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | bench |
-| partition cells as placed (`CHANNELS` = 24) | about 23,000 | 21,269 | run 07 |
-| partition setup / hold slack, routed, SS | not negative | +30.5 / +9.2 ps (hold at FF) | sign-off rerun after run 10 |
-| top placed setup slack at SS | within 49 ps of the period | +130.5 ps | run 09 |
-| top setup / hold slack, routed | not negative | +4.2 / +8.9 ps | sign-off slack check after run 09 |
-| flat setup / hold across both levels | not negative | -4.3 ps at SS (one crossing) / +9.2 ps at FF | run 11 |
-| SLVT share per level | at most 25% | partition 10.2%, top 11.2% | runs 07, 09 |
-| channels between partitions | at most 10 um | 5.93 to 5.98 um | run 09 |
-| static IR drop | 0.5% partition, 2.5% top | 0.37% partition; 0.90% top (first routed layout) | sign-off, runs 10 and 09 |
-| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, `clk` only | `make scan-sim-service_group` |
-| line and branch coverage | at least 90% | 99.7% and 99.4% | sign-off coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 30 and 20 | sign-off mutant check |
+| bus cycles per packet, both links saturated | at most 12 | 12.0 | 13, 4f4fc63 (sign-off bench) |
+| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 13, 4f4fc63 (`make latency-check`) |
+| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 13, 4f4fc63 |
+| partition cells as placed (`CHANNELS` = 24) | about 23,000 | 21,269 | 07, be317d3 |
+| partition setup / hold slack, routed | not negative | +30.5 ps (SS) / +9.2 ps (FF) | 13, 4f4fc63 |
+| top setup / hold slack, routed | not negative | +7.4 ps (SS) / +9.2 ps (FF) | 13, 4f4fc63 |
+| flat setup / hold across both levels | not negative | +26.4 ps (SS) / +7.6 ps (FF) | 13, 4f4fc63 |
+| SLVT share per level | at most 25% | partition 10.2%, top 11.4% | 13, 4f4fc63 |
+| channels between partitions | at most 10 um | 5.93 to 5.98 um | 13, 4f4fc63 (`make checks-top`) |
+| static IR drop | 0.5% partition, 2.5% top | 0.37% partition; **4.91% top** | 13, 4f4fc63 |
+| clock tree: group offsets, bridge skew | within 48.8 ps | -17.7 to +6.4 ps; -5.9 and -11.7 ps | 13, bb7853e (`make clock-check`) |
+| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 13, 4f4fc63 |
+| line and branch coverage | at least 90% | 99.7% and 99.4% | 13, 4f4fc63 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 30 and 20 | 13, 4f4fc63 |
+| gate-level simulation | every test, every start | **partition all; top fails from two of four starts** | 13, 4f4fc63 |
 
 ## Layout of the repository
 
@@ -62,9 +63,10 @@ which is the project's sign-off.
   most of it.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS;
   `make place-LEVEL` stops at placement.
-- `make sim-checks`, `make flat-timing` and `make checks` run the project's own checks: scan
-  shift, four-state reset, header latency, flat timing with the budget table
-  (`doc/budgets.rst`), floorplan, scan and SLVT share.
+- `make own-checks` runs the project's own checks on the final layouts: floorplan, scan and
+  SLVT share of each level (`checks`, `checks-top`), scan shift and four-state reset of the
+  final netlists and the header latency (`final-sim-checks`), clock tree insertion and skew
+  (`clock-check`), and flat timing with the budget table (`flat-timing`, `doc/budgets.rst`).
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
   checks. Its misses are the next work.
 
