@@ -529,12 +529,16 @@ module froghopper_tsr
   assign scan_out = {{TOP_CHAINS{1'b0}}, group_scan_out};
 
   // ASSERTIONS
-  // The checks wait for a first reset, because the state before it is arbitrary.
+  // The checks wait for a first reset of the specified length, because the state before it is
+  // arbitrary and a random start can pass a shorter pulse through the reset stages.
+  int unsigned reset_length = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!core_rst_n)
+  always_ff @(posedge clk) begin
+    reset_length <= core_rst_n ? 0 : reset_length + 1;
+    if (!core_rst_n && reset_length >= 7)
       reset_seen <= 1'b1;
+  end
 
   header_on_taps: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     $past(|header_accepted, 4) |-> group_beat[0][171] && group_beat[0][170]

@@ -166,12 +166,16 @@ module ingress_port (
   );
 
   // ASSERTIONS
-  // The checks wait for a first reset, because the state before it is arbitrary.
+  // The checks wait for a first reset of the specified length, because the state before it is
+  // arbitrary and a random start can pass a shorter pulse through the reset stages.
+  int unsigned reset_length = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_length <= rst_n ? 0 : reset_length + 1;
+    if (!rst_n && reset_length >= 7)
       reset_seen <= 1'b1;
+  end
 
   beat_index_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     in_packet |-> beat_index >= 4'd1 && beat_index <= LAST_BEAT);

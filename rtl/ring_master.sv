@@ -162,12 +162,16 @@ module ring_master
   end
 
   // ASSERTIONS
-  // The checks wait for a first reset, because the state before it is arbitrary.
+  // The checks wait for a first reset of the specified length, because the state before it is
+  // arbitrary and a random start can pass a shorter pulse through the reset stages.
+  int unsigned reset_length = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_length <= rst_n ? 0 : reset_length + 1;
+    if (!rst_n && reset_length >= 7)
       reset_seen <= 1'b1;
+  end
 
   flit_only_when_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     return_valid |-> waiting);

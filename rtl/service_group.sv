@@ -239,12 +239,16 @@ module service_group
   );
 
   // ASSERTIONS
-  // The checks wait for a first reset, because the state before it is arbitrary.
+  // The checks wait for a first reset of the specified length, because the state before it is
+  // arbitrary and a random start can pass a shorter pulse through the reset stages.
+  int unsigned reset_length = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_length <= rst_n ? 0 : reset_length + 1;
+    if (!rst_n && reset_length >= 7)
       reset_seen <= 1'b1;
+  end
 
   // The header's write enable reaches bank 0 four cycles after the header is
   // on the bus pins, with its arrival stamp in place of the tag.
