@@ -403,11 +403,25 @@ outlines at freeze are those derived under Main sizes:
      - 195.32 x 971.46
      - 197.48 x 973.62
 
+RTL changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - aa8c441
+     - the assertions wait for a reset of eight ``clk`` cycles (four ``aclk`` cycles in the
+       bridge), the specified minimum, before they arm
+     - the top's gate-level simulation failed from two random starts, where a short pulse from
+       the reset stages armed a group assertion early (run 13)
+
 Sign-off
 --------
 
 The sign-off command runs on each level. The project's own scripts measure what it does
 not: flat timing with extracted parasitics over all eight instances at both corners, the
 budget table, utilization, channels between groups, SLVT share per level, scan chain
-length and domain, the scan shift simulation, the four-state reset simulation, and the
-header-to-buffer-write latency.
+length and domain, the scan shift simulation, the four-state reset simulation, the
+header-to-buffer-write latency, and the clock trees' insertion and skew at each level.
