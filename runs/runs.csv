@@ -52,3 +52,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 13_signoff service_group,service_group,sign-off,30.5,,9.2,,0,4113.9
 13_signoff froghopper_tsr,froghopper_tsr,sign-off,7.4,,9.2,,0,2303.3
 13_signoff flat,froghopper_tsr flat,final,26.4,0.0,7.6,,,
+14_signoff service_group,service_group,sign-off,30.5,,9.2,,0,4113.9
+14_signoff froghopper_tsr,froghopper_tsr,sign-off,8.7,,8.3,,0,2373.2
+14_signoff flat,froghopper_tsr flat,final,21.1,0.0,-9.1,,,

@@ -2,19 +2,19 @@ name,figure,value
 froghopper_tsr,bench_cycles,18101
 froghopper_tsr,bench_cycles_per_packet,12
 froghopper_tsr,bench_header_to_word0_cycles,26
-froghopper_tsr,cell_area_um2,2303.29
+froghopper_tsr,cell_area_um2,2373.2
 froghopper_tsr,core_area_um2,189744
 froghopper_tsr,die_area_um2,192269
 froghopper_tsr,excepted_endpoints,1186
 froghopper_tsr,exceptions,9
-froghopper_tsr,hold_slack_ns,0.009214
+froghopper_tsr,hold_slack_ns,0.008256
 froghopper_tsr,max_delays_ns,10.9766
 froghopper_tsr,period_ns,0.976562
-froghopper_tsr,power_mw,341.286
-froghopper_tsr,setup_slack_ns,0.007408
-froghopper_tsr,synth_cells,7247
+froghopper_tsr,power_mw,341.271
+froghopper_tsr,setup_slack_ns,0.008736
+froghopper_tsr,synth_cells,7249
 froghopper_tsr,timed_endpoints,16386
-froghopper_tsr,wire_length_um,388027
+froghopper_tsr,wire_length_um,378563
 service_group,bench_cycles,18101
 service_group,bench_cycles_per_packet,12
 service_group,bench_header_to_word0_cycles,26

@@ -9,31 +9,30 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is not signed off.** Both levels are routed to GDS, and `make signoff` has run
-from a clean checkout (run 13). The partition gives SIGNOFF PASS. The top passes 24 of the
-sign-off's checks, drc, lvs and slack among them, and misses two: static drop (4.91% against
-2.5%) and gate-level simulation from two random starts. The project's own checks all pass.
-The open items, each with its figure, are in `signoff/pending`.
+**The design is not signed off.** `make signoff` from a clean checkout (run 14, commit
+f7e0eaf) gives SIGNOFF PASS at both levels, but one of the project's own checks fails: flat
+timing across both levels misses hold at FF by 9.1 ps on the ingress data inputs, which the
+top's own sign-off passes. That item, with its figure, is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bus cycles per packet, both links saturated | at most 12 | 12.0 | 13, 4f4fc63 (sign-off bench) |
-| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 13, 4f4fc63 (`make latency-check`) |
-| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 13, 4f4fc63 |
+| bus cycles per packet, both links saturated | at most 12 | 12.0 | 14, f7e0eaf (sign-off bench) |
+| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 14, f7e0eaf (`make latency-check`) |
+| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 14, f7e0eaf |
 | partition cells as placed (`CHANNELS` = 24) | about 23,000 | 21,269 | 07, be317d3 |
-| partition setup / hold slack, routed | not negative | +30.5 ps (SS) / +9.2 ps (FF) | 13, 4f4fc63 |
-| top setup / hold slack, routed | not negative | +7.4 ps (SS) / +9.2 ps (FF) | 13, 4f4fc63 |
-| flat setup / hold across both levels | not negative | +26.4 ps (SS) / +7.6 ps (FF) | 13, 4f4fc63 |
-| SLVT share per level | at most 25% | partition 10.2%, top 11.4% | 13, 4f4fc63 |
-| channels between partitions | at most 10 um | 5.93 to 5.98 um | 13, 4f4fc63 (`make checks-top`) |
-| static IR drop | 0.5% partition, 2.5% top | 0.37% partition; **4.91% top** | 13, 4f4fc63 |
-| clock tree: group offsets, bridge skew | within 48.8 ps | -17.7 to +6.4 ps; -5.9 and -11.7 ps | 13, bb7853e (`make clock-check`) |
-| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 13, 4f4fc63 |
-| line and branch coverage | at least 90% | 99.7% and 99.4% | 13, 4f4fc63 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 30 and 20 | 13, 4f4fc63 |
-| gate-level simulation | every test, every start | **partition all; top fails from two of four starts** | 13, 4f4fc63 |
+| partition setup / hold slack, routed | not negative | +30.5 ps (SS) / +9.2 ps (FF) | 14, f7e0eaf |
+| top setup / hold slack, routed | not negative | +8.7 ps (SS) / +8.3 ps (FF) | 14, f7e0eaf |
+| flat setup / hold across both levels | not negative | +21.1 ps (SS) / **-9.1 ps (FF)** | 14, f7e0eaf |
+| SLVT share per level | at most 25% | partition 10.2%, top 11.4% | 14, f7e0eaf |
+| channels between partitions | at most 10 um | 5.93 to 5.98 um | 14, f7e0eaf (`make checks-top`) |
+| static IR drop | 0.5% partition, 2.5% top | 0.37% partition; top 1.88% VDD, 2.36% VSS | 14, f7e0eaf |
+| clock tree: group offsets, bridge skew | within 48.8 ps | -14.1 ps at most; -16.2 and -30.5 ps | 14, f7e0eaf (`make clock-check`) |
+| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 14, f7e0eaf |
+| line and branch coverage | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | 14, f7e0eaf |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 30 and 20 | 14, f7e0eaf |
+| gate-level simulation | every test, every start | all 24 items at each level | 14, f7e0eaf |
 
 ## Layout of the repository
 
