@@ -3,7 +3,9 @@ source $here/clocked.tcl
 
 set clock_wire_layer M5
 set setup_margin 10              ;# ps
-set hold_margin 10               ;# ps
+# Hold repair pads only the ends under this margin, which must cover the estimate's error
+# ahead of extraction: with vias extracted, hold at FF read up to 12 ps less than here (run 15).
+set hold_margin 15               ;# ps
 set group_hold_uncertainty 33    ;# ps
 
 load_clocked_stage 4_cts
@@ -19,6 +21,7 @@ estimate_parasitics -global_routing
 report_corners 5_1_routed
 
 # REPAIR
+flow_hook route_repair
 repair_design
 global_route -start_incremental
 detailed_placement

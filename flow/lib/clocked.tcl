@@ -36,8 +36,16 @@ proc load_clocked_stage {name} {
     set_layers
 }
 
-# The kit has one set of extraction rules, so both corners read the same file.
+# The kit has one set of extraction rules, so both corners read the same file. The kit's via
+# resistances are given in kohm, and set_layer_rc leaves them unscaled on the cut layers, where
+# extraction reads ohms. Every via was then extracted as a short, and clock leaves came out up
+# to 30 ps faster than in the sign-off's extraction, which takes the same vias in ohms.
 proc time_extracted {name} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0 && [$layer getResistance] < 1} {
+            $layer setResistance [expr {[$layer getResistance] * 1000}]
+        }
+    }
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::level_dir/$name.spef
     foreach corner $::env(CORNERS) {
@@ -81,7 +89,9 @@ proc buffer_bare_outputs {cell} {
 # REPAIR
 proc repair_both {} {
     repair_timing -setup -setup_margin $::setup_margin
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+    set ::hold_options [list -hold_margin $::hold_margin -setup_margin $::setup_margin]
+    flow_hook hold_options
+    repair_timing -hold {*}$::hold_options
 }
 
 # REPORTS

@@ -3,7 +3,9 @@ source $here/../lib/clocked.tcl
 
 set clock_wire_layer M5
 set setup_margin 10              ;# ps
-set hold_margin 10               ;# ps
+# Hold repair pads only the ends under this margin, which must cover the estimate's error
+# ahead of extraction: with vias extracted, hold at FF read up to 12 ps less than here (run 15).
+set hold_margin 15               ;# ps
 
 load_clocked_stage 4_cts
 set reports $::level_dir/reports
