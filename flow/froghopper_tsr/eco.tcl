@@ -2,11 +2,9 @@ source [file dirname [info script]]/setup.tcl
 source $here/clocked.tcl
 
 # ECO ON THE ROUTED TOP
-# Hold repair at global route padded the bridge's aclk-to-clk crossings into the ring master
-# against estimated wires, and after detailed routing one of them missed setup at SS by 4.3 ps
-# while its hold at FF had 102 ps to spare. This stage takes hold buffers out of such paths,
-# nearest the endpoint first, only as far as hold at FF keeps its margin, and routes the merged
-# nets again. Nothing else in the layout is touched.
+# Two edits on extracted wires, routed together: delay buffers in front of the groups' clock
+# pins, and hold buffers taken out of paths that miss the setup target. Nothing else in the
+# layout is touched.
 
 set clock_wire_layer M5
 set setup_target 20.0   ;# ps of setup slack at SS that each endpoint is brought up to
@@ -46,8 +44,12 @@ proc through_buffer {inst side corner} {
 }
 
 # Hold buffers are the instances that hold repair named hold*, with one input and one output.
+# A buffer that drives a port stays, since the port's net would otherwise reach into the logic.
 proc is_hold_buffer {inst} {
-    return [expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[llength [[[$inst findITerm Y] getNet] getBTerms]] == 0}]
 }
 
 # Joins a buffer's loads to its input net and removes it. Returns the input net.
@@ -67,7 +69,157 @@ proc remove_buffer {inst} {
     return $input
 }
 
+# GROUP CLOCK BALANCE
+# The tree builder balances each group's clock pin plus its view's insertion against the top's
+# own registers, on wires estimated on M5. Routed, the top's leaf nets come out slower than the
+# trunks to the groups, and the groups' registers sat 10 to 30 ps ahead of the top's at SS
+# (run 14). The groups hold most of the chip's registers, so their mean is the chip's mean
+# clock arrival, which the port budgets count from, and the ingress registers then sat late
+# against it. Buffers are chained after each group's leaf driver until the group lies within
+# 10 ps of the top's ingress registers, on the mean of SS and FF. Each buffer takes the size
+# that brings the group nearest at both corners.
+set balance_cells [lmap size {2 3 4 5 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $::env(PRIMARY_TAG) }]
+set balance_step 10.0   ;# ps
+set max_balance_chain 4
+
+# The view's insertion is its max_clock_tree_path at the smallest slew, which the tree builder
+# also balances against (within 1 ps of the partition's mean register insertion).
+proc view_insertion {lib} {
+    set text [read [set file [open $lib]]]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+        error "eco: no max_clock_tree_path in $lib"
+    }
+    return $value
+}
+
+# The rising arrival of a clock at a pin, midway between early and late.
+proc clock_arrival {pin corner {clock clk}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "eco: no rising $clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# A group's offset at each corner: its clock pin plus the view's insertion, less the ingress
+# registers' mean.
+proc group_offsets {group} {
+    set pin [get_pins $group/clk]
+    lmap corner {slow fast} {
+        expr {[clock_arrival $pin $corner] + $::insertion($corner) - $::ingress_mean($corner)}
+    }
+}
+
+proc balance_gap {offsets} {
+    expr {(abs([lindex $offsets 0]) + abs([lindex $offsets 1])) / 2}
+}
+
+set ingress_inputs [get_ports {ing0_* ing1_*} -filter "direction == input"]
+set ingress_cells [get_cells -of_objects [get_fanout -from $ingress_inputs -endpoints_only]]
+set ingress_pins [lmap cell $ingress_cells { get_pins [get_full_name $cell]/CLK }]
+foreach corner {slow fast} {
+    set insertion($corner) [view_insertion $::env(BLOCK_[string toupper $corner]_LIB_FILES)]
+    set ingress_mean($corner) [expr {[tcl::mathop::+ {*}[lmap pin $ingress_pins { clock_arrival $pin $corner }]] \
+        / [llength $ingress_pins]}]
+}
+puts [format "eco: %d ingress registers, mean clk arrival %.1f ps at SS and %.1f ps at FF" \
+    [llength $ingress_pins] $ingress_mean(slow) $ingress_mean(fast)]
+
+global_route -start_incremental
+set balanced {}
+set balance_nets {}
+set groups [lsort -dictionary [lmap inst [instances_of service_group] { $inst getName }]]
+foreach group $groups {
+    set before [group_offsets $group]
+    set pin [get_pins $group/clk]
+    set chain 0
+    while {[tcl::mathop::+ {*}[group_offsets $group]] / 2 < -$balance_step} {
+        if {$chain >= $max_balance_chain} {
+            error "eco: $group stays early after $chain buffers: [group_offsets $group] ps"
+        }
+        set net [[[block] findITerm $group/clk] getNet]
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set buffer [insert_buffer -buffer_cell [lindex $balance_cells 0] -load_pins $pin \
+            -buffer_name ${group}_clock_delay -net_name ${group}_clock_delay -location [list [um $x] [um $y]]]
+        set best {}
+        foreach cell $balance_cells {
+            replace_cell $buffer $cell
+            set gap [balance_gap [group_offsets $group]]
+            if {$best eq {} || $gap < [lindex $best 1]} {
+                set best [list $cell $gap]
+            }
+        }
+        replace_cell $buffer [lindex $best 0]
+        dict lappend balanced $group $buffer
+        lappend balance_nets $net
+        incr chain
+    }
+    puts [format "eco: %s offset SS %.1f FF %.1f ps, %d buffers, now SS %.1f FF %.1f ps" $group {*}$before $chain \
+        {*}[group_offsets $group]]
+}
+
+# ACLK BALANCE
+# The aclk chain matches the top's clk registers at SS on estimated wires, and extracted the
+# bridge came out 37 ps ahead of the ring master at SS and 46 ps at FF (run 16). Buffers are
+# chained at aclk's root in the same way, against the ring master's registers.
+proc mean_arrival {pins corner clock} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner $clock }]] / [llength $pins]}
+}
+
+proc clock_pins_of {clock pattern} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        error "eco: no $clock registers match $pattern"
+    }
+    return $pins
+}
+
+set bridge_pins [clock_pins_of aclk u_bridge.*]
+set master_pins [clock_pins_of clk u_ring_master.*]
+proc bridge_offsets {} {
+    lmap corner {slow fast} {
+        expr {[mean_arrival $::bridge_pins $corner aclk] - [mean_arrival $::master_pins $corner clk]}
+    }
+}
+
+set before [bridge_offsets]
+set chain 0
+while {[tcl::mathop::+ {*}[bridge_offsets]] / 2 < -$balance_step} {
+    if {$chain >= $max_balance_chain} {
+        error "eco: aclk stays early after $chain buffers: [bridge_offsets] ps"
+    }
+    set net [[[block] findBTerm aclk] getNet]
+    set root [lindex [lmap pin [$net getITerms] { $pin getInst }] 0]
+    lassign [$root getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $balance_cells 0] -net [get_nets [$net getName]] \
+        -buffer_name aclk_balance -net_name aclk_balance -location [list [um $x] [um $y]]]
+    set best {}
+    foreach cell $balance_cells {
+        replace_cell $buffer $cell
+        set gap [balance_gap [bridge_offsets]]
+        if {$best eq {} || $gap < [lindex $best 1]} {
+            set best [list $cell $gap]
+        }
+    }
+    replace_cell $buffer [lindex $best 0]
+    dict lappend balanced aclk $buffer
+    lappend balance_nets $net
+    incr chain
+}
+puts [format "eco: aclk at the bridge against clk at the ring master SS %.1f FF %.1f ps, %d buffers, now SS %.1f FF %.1f ps" \
+    {*}$before $chain {*}[bridge_offsets]]
+
 # SELECTION
+# Hold repair at global route padded the bridge's aclk-to-clk crossings into the ring master
+# against estimated wires, and after detailed routing one of them missed setup at SS by 4.3 ps
+# while its hold at FF had 102 ps to spare. Hold buffers are taken out of such paths, nearest
+# the endpoint first, only as far as hold at FF keeps its margin.
 # Each endpoint short of the target gives up hold buffers from its worst path, nearest the
 # endpoint first. A buffer goes only if the worst hold path through it, less the FF delay
 # already taken from this endpoint's path and its own, keeps the margin.
@@ -99,21 +251,40 @@ foreach end $ends {
 }
 
 # EDIT AND ROUTE
-# With nothing chosen, the routed database passes on unchanged.
+# Only the new delay buffers are legalized: every other cell is locked while the placer runs.
+# With nothing to change, the routed database passes on unchanged.
 if {[dict size $chosen] == 0} {
-    puts "eco: no endpoint below $setup_target ps has a hold buffer to spare; the layout is unchanged"
-} else {
-    global_route -start_incremental
-    set nets {}
-    dict for {name inst} $chosen {
-        lappend nets [remove_buffer $inst]
+    puts "eco: no endpoint below $setup_target ps has a hold buffer to spare"
+}
+set nets {}
+dict for {name inst} $chosen {
+    lappend nets [remove_buffer $inst]
+}
+if {[dict size $balanced] > 0} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_clock_delay* [$inst getName]]
+            && ![string match aclk_balance* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    lappend nets {*}$balance_nets
+}
+if {[llength $nets] == 0} {
+    puts "eco: the layout is unchanged"
+} else {
     foreach net [lsort -unique $nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $chosen] hold buffers removed, [llength [lsort -unique $nets]] nets to route again"
+    puts "eco: [dict size $chosen] hold buffers removed, [llength [concat {*}[dict values $balanced]]] delay buffers\
+        added, [llength [lsort -unique $nets]] routed nets to route again"
     global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -123,4 +294,8 @@ save_stage 5_3_eco
 time_extracted 5_3_eco
 read_clocked_constraints
 report_corners 5_3_eco
+foreach group $groups {
+    puts [format "eco: %s offset SS %.1f FF %.1f ps, extracted" $group {*}[group_offsets $group]]
+}
+puts [format "eco: aclk at the bridge against clk at the ring master SS %.1f FF %.1f ps, extracted" {*}[bridge_offsets]]
 check_stage 1
