@@ -17,36 +17,40 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Delays count from the mean clock arrival at the registers.
+# Delays count from the mean clock arrival at the registers. They were revised once from flat
+# timing (run 15): -max is the latest arrival or requirement over the eight groups at SS plus
+# 10 ps, -min the earliest at FF less 10 ps, rounded outward to 10 and 5 ps.
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
 # bus from the tap register beside the west edge
 set bus_in [get_ports {bus_valid bus_sop bus_eop bus_abort bus_data[*] bus_hash[*] bus_time[*]}]
-set_input_delay {*}$at_clk -max 500 $bus_in
+set_input_delay {*}$at_clk -max 240 $bus_in
 set_input_delay {*}$at_clk -min 0 $bus_in
-set_output_delay {*}$at_clk -max 430 [get_ports bus_ready]
-set_output_delay {*}$at_clk -min 0 [get_ports bus_ready]
+set_output_delay {*}$at_clk -max 520 [get_ports bus_ready]
+set_output_delay {*}$at_clk -min 15 [get_ports bus_ready]
 
 # core reset, a register output of the top
-set_input_delay {*}$at_clk -max 250 [get_ports rst_n]
-set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+set_input_delay {*}$at_clk -max 210 [get_ports rst_n]
+set_input_delay {*}$at_clk -min 10 [get_ports rst_n]
 
 # register ring, north neighbour in and south neighbour out
-set_input_delay {*}$at_clk -max 540 [get_ports {ring_in_flit[*]}]
-set_input_delay {*}$at_clk -min 0 [get_ports {ring_in_flit[*]}]
-set_output_delay {*}$at_clk -max 470 [get_ports {ring_out_flit[*]}]
-set_output_delay {*}$at_clk -min 0 [get_ports {ring_out_flit[*]}]
+set_input_delay {*}$at_clk -max 600 [get_ports {ring_in_flit[*]}]
+set_input_delay {*}$at_clk -min 10 [get_ports {ring_in_flit[*]}]
+set_output_delay {*}$at_clk -max 420 [get_ports {ring_out_flit[*]}]
+set_output_delay {*}$at_clk -min 15 [get_ports {ring_out_flit[*]}]
 
 # egress, through the top's east strip to the chip's egress budget
 set eg_out [get_ports {eg_valid eg_sop eg_eop eg_channel[*] eg_data[*]}]
-set_output_delay {*}$at_clk -max 520 $eg_out
-set_output_delay {*}$at_clk -min 0 $eg_out
-set_input_delay {*}$at_clk -max 520 [get_ports eg_ready]
-set_input_delay {*}$at_clk -min 0 [get_ports eg_ready]
+set_output_delay {*}$at_clk -max 780 $eg_out
+set_output_delay {*}$at_clk -min 15 $eg_out
+set_input_delay {*}$at_clk -max 560 [get_ports eg_ready]
+set_input_delay {*}$at_clk -min -35 [get_ports eg_ready]
 
 # test, static in functional operation
-set_input_delay {*}$at_clk -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$at_clk -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$at_clk -max 400 [get_ports {scan_out[*]}]
+set_input_delay {*}$at_clk -max 400 [get_ports scan_en]
+set_input_delay {*}$at_clk -min 70 [get_ports scan_en]
+set_input_delay {*}$at_clk -max 680 [get_ports {scan_in[*]}]
+set_input_delay {*}$at_clk -min -15 [get_ports {scan_in[*]}]
+set_output_delay {*}$at_clk -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]

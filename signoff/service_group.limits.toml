@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 12.0
+
+# Outline frozen with the RTL: 170.262 x 114.21 um, cells and macros at 54% of the core
+# at the first synthesis with CHANNELS = 24.
+[[goal]]
+figure = "die_area_um2"
+min = 19445.0
+max = 19446.0

@@ -29,41 +29,46 @@ load_ff = 4
 
 [[timing.port]]
 name = ["bus_valid", "bus_sop", "bus_eop", "bus_abort", "bus_data*", "bus_hash*", "bus_time*"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.240]
 
 [[timing.port]]
 name = ["bus_ready"]
-output_ns = [0.0, 0.430]
+output_ns = [0.015, 0.520]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.250]
+input_ns = [0.010, 0.210]
 
 [[timing.port]]
 name = ["ring_in_flit*"]
-input_ns = [0.0, 0.540]
+input_ns = [0.010, 0.600]
 
 [[timing.port]]
 name = ["ring_out_flit*"]
-output_ns = [0.0, 0.470]
+output_ns = [0.015, 0.420]
 
 [[timing.port]]
 name = ["eg_valid", "eg_sop", "eg_eop", "eg_channel*", "eg_data*"]
-output_ns = [0.0, 0.520]
+output_ns = [0.015, 0.780]
 
 [[timing.port]]
 name = ["eg_ready"]
-input_ns = [0.0, 0.520]
+input_ns = [-0.035, 0.560]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.070, 0.400]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.015, 0.680]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["scan_in*"]
