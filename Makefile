@@ -203,42 +203,73 @@ $(BUILD)/froghopper_tsr/5_3_eco.odb: $(call built,$(BUILD)/froghopper_tsr/5_2_ro
 $(eval $(call routing_rules,service_group))
 $(eval $(call routing_rules,froghopper_tsr))
 
-# PARTITION VIEWS
+# VIEWS
 # Each corner's timing view is written in a session that holds only that corner's Liberty, from
 # the constraints without set_driving_cell, which would count the clock port's driver into every
-# arc. The views come from the routed partition, so their arcs hold its clock tree.
+# arc. The views come from the routed level, so their arcs hold its clock tree, and the top's
+# views take the groups' views of the same corner. The rule that writes a view reads it back, the
+# abstract in the router and the timing view in the timer, against the ports of the final netlist.
 VIEW_DIR := $(BUILD)/service_group/views
 VIEW_CORNERS := slow fast typical
 slow_LIB_FILES := $(SLOW_LIB_FILES)
 fast_LIB_FILES := $(FAST_LIB_FILES)
 typical_LIB_FILES := $(TYPICAL_LIB_FILES)
+READ_SCRIPTS := scripts/handoff_read.tcl scripts/handoff_timing.tcl
 
-.PHONY: views-service_group
-views-service_group: $(VIEW_DIR)/service_group.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/service_group_$(corner).lib)
+# $(call view_blocks,LEVEL,CORNER)
+view_blocks = $(if $($(1)_BLACKBOXES),$(VIEW_DIR)/service_group.lef $(VIEW_DIR)/service_group_$(2).lib)
 
-$(VIEW_DIR)/service_group.sdc: $(call content,constraints/service_group.sdc)
-	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' constraints/service_group.sdc > $@
+# The top's test_mode is held low by case analysis, and the bridge leaves the listed address
+# and protection bits unread (Froghopper-TSR interface, Register interface), so these inputs
+# have no arc in its timing views.
+froghopper_tsr_UNTIMED := test_mode s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1] \
+    s_axi_awprot[0] s_axi_awprot[1] s_axi_awprot[2] s_axi_arprot[0] s_axi_arprot[1] s_axi_arprot[2]
 
-$(VIEW_DIR)/service_group.lef: $(call built,$(BUILD)/service_group/6_final.odb) $(VIEW_DIR)/service_group.sdc \
-    $(call content,flow/service_group/views.tcl)
-	$(call layout,service_group,views_lef,flow/service_group/views.tcl)
+# $(call read_view,LOG_LEVEL,LOG,CHECK,FILE)
+read_view = export READ_CHECK=$(3) READ_FILE=$(4); $(call layout,$(1),$(2),scripts/handoff_read.tcl)
 
-$(VIEW_DIR)/service_group_%.lib: $(call built,$(BUILD)/service_group/6_final.odb) $(VIEW_DIR)/service_group.sdc \
-    $(call content,flow/service_group/views.tcl)
-	$(call layout,service_group,views_$*,flow/service_group/views.tcl)
+define view_rules
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
-$(VIEW_DIR)/%: export DESIGN_NAME = service_group
-$(VIEW_DIR)/%: export LEVEL_DIR = $(BUILD)/service_group
-$(VIEW_DIR)/%: export SDC_FILE = $(VIEW_DIR)/service_group.sdc
-$(VIEW_DIR)/%: export BLOCK_LEF_FILES =
-$(VIEW_DIR)/%: export BLOCK_LIB_FILES =
-$(VIEW_DIR)/service_group.lef: export VIEW = lef
-define view_corner
-$(VIEW_DIR)/service_group_$(1).lib: export VIEW = $(1)
-$(VIEW_DIR)/service_group_$(1).lib: export LIB_FILES = $($(1)_LIB_FILES)
+$(BUILD)/$(1)/views/$(1).sdc: $(call content,constraints/$(1).sdc)
+	mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' constraints/$(1).sdc > $$@
+
+$(1)_VIEW_FILES := $(call built,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v) $(BUILD)/$(1)/views/$(1).sdc \
+    $(call content,flow/$(1)/views.tcl flow/$(1)/config.tcl $(READ_SCRIPTS))
+
+$(BUILD)/$(1)/views/$(1).lef: $$($(1)_VIEW_FILES) $(call built,$(filter %.lef,$(call view_blocks,$(1),slow)))
+	$$(call layout,$(1),views_lef,flow/$(1)/views.tcl)
+	$$(call read_view,$(1),views_lef_read,lef,$$@)
+
+$(BUILD)/$(1)/views/%: export DESIGN_NAME = $(1)
+$(BUILD)/$(1)/views/%: export LEVEL_DIR = $(BUILD)/$(1)
+$(BUILD)/$(1)/views/%: export SDC_FILE = $(BUILD)/$(1)/views/$(1).sdc
+$(BUILD)/$(1)/views/%: export BLOCK_LEF_FILES = $(filter %.lef,$(call view_blocks,$(1),slow))
+$(BUILD)/$(1)/views/%: export BLOCK_LIB_FILES = $(filter %.lib,$(call view_blocks,$(1),slow))
+$(BUILD)/$(1)/views/%: export LIB_FILES = $(SLOW_LIB_FILES)
+$(BUILD)/$(1)/views/%: export READ_LEVEL = $(1)
+$(BUILD)/$(1)/views/%: export READ_PORTS = $(BUILD)/$(1)/6_final.v
+$(BUILD)/$(1)/views/%: export READ_LIB_FILES = $(SLOW_LIB_FILES)
+$(BUILD)/$(1)/views/%: export READ_UNTIMED = $($(1)_UNTIMED)
+$(BUILD)/$(1)/views/$(1).lef: export VIEW = lef
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+define view_corner
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $$($(1)_VIEW_FILES) $(call built,$(BUILD)/$(1)/6_final.spef $(call view_blocks,$(1),$(2)))
+	$$(call layout,$(1),views_$(2),flow/$(1)/views.tcl)
+	$$(call read_view,$(1),views_$(2)_read,liberty,$$@)
+
+$(BUILD)/$(1)/views/$(1)_$(2).lib: export VIEW = $(2)
+$(BUILD)/$(1)/views/$(1)_$(2).lib: export LIB_FILES = $($(2)_LIB_FILES)
+$(BUILD)/$(1)/views/$(1)_$(2).lib: export BLOCK_LIB_FILES = $(filter %.lib,$(call view_blocks,$(1),$(2)))
+$(BUILD)/$(1)/views/$(1)_$(2).lib: export READ_LIB_FILES = $($(2)_LIB_FILES)
+endef
+
+$(eval $(call view_rules,service_group))
+$(eval $(call view_rules,froghopper_tsr))
+$(foreach level,service_group froghopper_tsr,$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(level),$(corner)))))
 
 # PICTURES
 # Drawn from the placed DEFs by scripts/layout_image.py, which is their generator.
@@ -504,3 +535,166 @@ final-sim-checks:
 	$(MAKE) reset-sim-froghopper_tsr NETLIST=$(call FINAL_NETLIST,froghopper_tsr) || status=1; \
 	$(MAKE) latency-check || status=1; \
 	exit $$status
+
+# HANDOFF
+# Chip integration's views of both levels: the abstract and timing views above, the final GDS,
+# the final netlist with and without the cells that hold no logic, the sign-off's extraction at
+# each corner, and the constraints of each mode written out as plain SDC. The netlists and the
+# SDC come from the final database. The rule that writes a view reads it back, and the GDS is
+# read back from the final one. Nothing here rebuilds a layout stage whose inputs are unchanged.
+# Where a flow input changed after the finals were made, make rebuilds them first, as for any
+# target. To hand off the finals as they are, name them with -o.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FINALS := $(foreach level,service_group froghopper_tsr,$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds)
+
+# .SECONDARY makes every target intermediate, and make then looks behind a file named with -o.
+.NOTINTERMEDIATE: $(HANDOFF_FINALS)
+
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+typical_SPEF := TT
+export HANDOFF_CORNERS
+
+# $(call handoff_libs,LEVEL,CORNER)
+handoff_libs = $($(2)_LIB_FILES) $(MACRO_LIB_FILES) $(filter %.lib,$(call view_blocks,$(1),$(2)))
+
+froghopper_tsr_GDS_BLOCKS := --block service_group:8
+
+# Each view as FILE:READ_BACK_LOG, for the manifest.
+# $(call handoff_views,LEVEL)
+handoff_views = $(BUILD)/$(1)/views/$(1).lef:$(BUILD)/$(1)/logs/views_lef_read.log \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib:$(BUILD)/$(1)/logs/views_$(corner)_read.log) \
+    $(BUILD)/$(1)/6_final.gds:$(HANDOFF_DIR)/$(1)/logs/gds_read.log \
+    $(HANDOFF_DIR)/$(1)/$(1).v:$(HANDOFF_DIR)/$(1)/logs/netlist_read.log \
+    $(HANDOFF_DIR)/$(1)/$(1).physical.v:$(HANDOFF_DIR)/$(1)/logs/physical_read.log \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$($(corner)_SPEF).spef:$(HANDOFF_DIR)/$(1)/logs/spef_$($(corner)_SPEF)_read.log) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc:$(HANDOFF_DIR)/$(1)/logs/sdc_$(mode)_read.log)
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(filter-out %.gds,$(foreach view,$(call handoff_views,$(1)),$(firstword $(subst :, ,$(view))))) \
+    $(HANDOFF_DIR)/$(1)/gds.txt
+
+$(1)_HANDOFF_FILES := $(call built,$(BUILD)/$(1)/6_final.odb $(call view_blocks,$(1),slow)) \
+    $(call content,scripts/handoff_write.tcl $(READ_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/config.tcl)
+
+# NETLISTS
+$(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_HANDOFF_FILES)
+	$$(call layout,handoff/$(1),netlist,scripts/handoff_write.tcl)
+	$$(call read_view,handoff/$(1),netlist_read,netlist,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1).physical.v: $$($(1)_HANDOFF_FILES)
+	$$(call layout,handoff/$(1),physical,scripts/handoff_write.tcl)
+	$$(call read_view,handoff/$(1),physical_read,physical,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1).v: export HANDOFF_VIEW = netlist
+$(HANDOFF_DIR)/$(1)/$(1).v: export HANDOFF_OUT = $(HANDOFF_DIR)/$(1)/$(1).v
+$(HANDOFF_DIR)/$(1)/$(1).physical.v: export HANDOFF_VIEW = physical
+$(HANDOFF_DIR)/$(1)/$(1).physical.v: export HANDOFF_OUT = $(HANDOFF_DIR)/$(1)/$(1).physical.v
+
+# GDS
+$(HANDOFF_DIR)/$(1)/gds.txt: $(call built,$(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).lef) \
+    $(call content,scripts/handoff_gds.py)
+	$$(call run_logged,handoff/$(1),gds_read,$$(PYTHON_EXE) scripts/handoff_gds.py --gds $(BUILD)/$(1)/6_final.gds \
+	    --top $(1) --lef $(BUILD)/$(1)/views/$(1).lef $($(1)_GDS_BLOCKS))
+	grep '^PASS' $(HANDOFF_DIR)/$(1)/logs/gds_read.log > $$@
+
+$(HANDOFF_DIR)/$(1)/%: export DESIGN_NAME = $(1)
+$(HANDOFF_DIR)/$(1)/%: export LEVEL_DIR = $(BUILD)/$(1)
+$(HANDOFF_DIR)/$(1)/%: export BLOCK_LEF_FILES = $(filter %.lef,$(call view_blocks,$(1),slow))
+$(HANDOFF_DIR)/$(1)/%: export READ_LEVEL = $(1)
+$(HANDOFF_DIR)/$(1)/%: export READ_LIB_FILES = $(call handoff_libs,$(1),slow)
+$(HANDOFF_DIR)/$(1)/%: export READ_LEF_FILES = $(SC_LEF) $(MACRO_LEF_FILES) $(filter %.lef,$(call view_blocks,$(1),slow))
+$(HANDOFF_DIR)/$(1)/%: export READ_NETLIST = $(HANDOFF_DIR)/$(1)/$(1).v
+$(HANDOFF_DIR)/$(1)/%: export READ_SLACK =
+endef
+
+# PARASITICS
+# Copies of the sign-off's extraction, which serve every mode, each read back on the netlist.
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/%: export HANDOFF_LIBS_$(2) = $(call handoff_libs,$(1),$(2))
+$(HANDOFF_DIR)/$(1)/%: export HANDOFF_SPEF_$(2) = $(HANDOFF_DIR)/$(1)/$(1)_$($(2)_SPEF).spef
+
+$(HANDOFF_DIR)/$(1)/$(1)_$($(2)_SPEF).spef: $(call built,$(BUILD)/signoff/$(1)/parasitics/$($(2)_SPEF).spef) \
+    $(HANDOFF_DIR)/$(1)/$(1).v $$($(1)_HANDOFF_FILES)
+	mkdir -p $$(@D)
+	cp $(BUILD)/signoff/$(1)/parasitics/$($(2)_SPEF).spef $$@
+	$$(call read_view,handoff/$(1),spef_$($(2)_SPEF)_read,spef,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1)_$($(2)_SPEF).spef: export READ_LIB_FILES = $(call handoff_libs,$(1),$(2))
+endef
+
+# CONSTRAINTS
+# The session that writes a mode's SDC times it at all three corners and keeps the slack beside
+# it. The read-back times the written file on the netlist and must give the same slack.
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $$($(1)_HANDOFF_FILES) $(call content,constraints/$(1).$(2).sdc constraints/$(1).sdc) \
+    $(HANDOFF_DIR)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$($(corner)_SPEF).spef) \
+    $(call built,$(foreach corner,$(HANDOFF_CORNERS),$(filter %.lib,$(call view_blocks,$(1),$(corner)))))
+	$$(call layout,handoff/$(1),sdc_$(2),scripts/handoff_write.tcl)
+	$$(call read_view,handoff/$(1),sdc_$(2)_read,sdc,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: export HANDOFF_VIEW = sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: export HANDOFF_OUT = $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: export HANDOFF_SDC = constraints/$(1).$(2).sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: export HANDOFF_SLACK = $(HANDOFF_DIR)/$(1)/$(1).$(2).slack.tsv
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: export READ_SLACK = $(HANDOFF_DIR)/$(1)/$(1).$(2).slack.tsv
+endef
+
+$(foreach level,service_group froghopper_tsr,$(eval $(call handoff_rules,$(level))) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))) \
+    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+.PHONY: handoff
+handoff: handoff-service_group handoff-froghopper_tsr
+	for view in $(call handoff_views,service_group) $(call handoff_views,froghopper_tsr); do \
+	    file=$${view%%:*}; log=$${view#*:}; \
+	    line=$$(grep -m1 '^PASS read-back' $$log) || { echo "no read-back line in $$log"; exit 1; }; \
+	    printf '%s\t%s\t%s\t%s\n' $$file $$(stat -L -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$${line#PASS }"; \
+	done > $(HANDOFF_DIR)/manifest.txt
+	cut -f1,2,4 $(HANDOFF_DIR)/manifest.txt
+
+# Each read-back must fail on its bad input. tests/cases/handoff_bad_inputs.py writes them from
+# the partition's views, and the project's own constraints stand for an SDC that needs the
+# sign-off's helper.
+HANDOFF_TESTS := $(HANDOFF_DIR)/tests
+handoff_read = $(PNR_EXE) -exit scripts/handoff_read.tcl
+handoff_gds = $(PYTHON_EXE) scripts/handoff_gds.py --top service_group --lef $(VIEW_DIR)/service_group.lef
+# $(call handoff_expect,NAME,LINE,COMMAND)
+handoff_expect = code=0; ( $(3) ) > $(HANDOFF_TESTS)/$(1).log 2>&1 || code=$$?; \
+    if [ $$code -ne 0 ] && grep -qF -- '$(2)' $(HANDOFF_TESTS)/$(1).log; then \
+        echo "PASS $(1): exit $$code, $$(grep -F -- '$(2)' $(HANDOFF_TESTS)/$(1).log | head -1 | cut -c1-160)"; \
+    else \
+        echo "FAIL $(1): exit $$code, expected a failure with '$(2)'"; tail -5 $(HANDOFF_TESTS)/$(1).log; failed=1; \
+    fi
+
+.PHONY: test-handoff
+test-handoff: handoff-service_group
+	rm -rf $(HANDOFF_TESTS)
+	mkdir -p $(HANDOFF_TESTS)
+	$(PYTHON_EXE) tests/cases/handoff_bad_inputs.py --out $(HANDOFF_TESTS) --level service_group \
+	    --lef $(VIEW_DIR)/service_group.lef --lib $(VIEW_DIR)/service_group_slow.lib \
+	    --spef $(HANDOFF_DIR)/service_group/service_group_SS.spef --sdc $(HANDOFF_DIR)/service_group/service_group.func.sdc
+	failed=0; \
+	$(call handoff_expect,lef_truncated,FAIL read-back lef truncated.lef: read_lef,READ_CHECK=lef READ_FILE=$(HANDOFF_TESTS)/truncated.lef $(handoff_read)); \
+	$(call handoff_expect,liberty_truncated,FAIL read-back liberty truncated.lib: read_liberty,READ_CHECK=liberty READ_FILE=$(HANDOFF_TESTS)/truncated.lib $(handoff_read)); \
+	$(call handoff_expect,liberty_corner,FAIL read-back liberty service_group_slow.lib: nominal voltage,READ_CHECK=liberty READ_FILE=$(VIEW_DIR)/service_group_slow.lib READ_LIB_FILES='$(FAST_LIB_FILES)' $(handoff_read)); \
+	$(call handoff_expect,netlist_physical,does not link,READ_CHECK=netlist READ_FILE=$(HANDOFF_DIR)/service_group/service_group.physical.v $(handoff_read)); \
+	$(call handoff_expect,physical_without_fill,FAIL read-back physical service_group.v: no fill cells,READ_CHECK=physical READ_FILE=$(HANDOFF_DIR)/service_group/service_group.v $(handoff_read)); \
+	$(call handoff_expect,spef_truncated,loaded drivers without parasitics,READ_CHECK=spef READ_FILE=$(HANDOFF_TESTS)/truncated.spef $(handoff_read)); \
+	$(call handoff_expect,sdc_with_helper,FAIL read-back sdc service_group.func.sdc: line 1: source is no SDC command,READ_CHECK=sdc READ_FILE=constraints/service_group.func.sdc READ_SLACK=$(HANDOFF_DIR)/service_group/service_group.func.slack.tsv $(handoff_read)); \
+	$(call handoff_expect,sdc_no_reference,slacks differ from the writer,READ_CHECK=sdc READ_FILE=$(HANDOFF_TESTS)/no_reference.sdc READ_SLACK=$(HANDOFF_DIR)/service_group/service_group.func.slack.tsv $(handoff_read)); \
+	$(call handoff_expect,gds_other_top,expected service_group alone,$(handoff_gds) --gds $(HANDOFF_TESTS)/other_top.gds); \
+	$(call handoff_expect,gds_empty_top,has no content,$(handoff_gds) --gds $(HANDOFF_TESTS)/empty_top.gds); \
+	exit $$failed
+
+test-handoff: export DESIGN_NAME = service_group
+test-handoff: export LEVEL_DIR = $(BUILD)/service_group
+test-handoff: export READ_LEVEL = service_group
+test-handoff: export READ_PORTS = $(BUILD)/service_group/6_final.v
+test-handoff: export READ_LIB_FILES = $(call handoff_libs,service_group,slow)
+test-handoff: export READ_LEF_FILES = $(SC_LEF) $(MACRO_LEF_FILES)
+test-handoff: export READ_NETLIST = $(HANDOFF_DIR)/service_group/service_group.v
+test-handoff: export READ_UNTIMED =
+$(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_LIBS_$(corner) = $(call handoff_libs,service_group,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_SPEF_$(corner) = $(HANDOFF_DIR)/service_group/service_group_$($(corner)_SPEF).spef))

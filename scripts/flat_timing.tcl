@@ -30,7 +30,7 @@ set top $::env(FLAT_TOP)
 set partition $::env(FLAT_PARTITION)
 set out_dir $::env(FLAT_OUT)
 file mkdir $out_dir
-file delete $out_dir/summary.tsv
+file delete $out_dir/summary.tsv $out_dir/arrivals.tsv {*}[glob -nocomplain $out_dir/worst_*.rpt]
 
 # LIBRARIES
 foreach lib $::env(FLAT_LIB_FILES) {
@@ -190,6 +190,73 @@ foreach instance $instances {
         puts $summary "port\t$instance\t$group\t$setup\t$hold"
     }
 }
+
+# WORST PATHS
+# The worst path captured by each clock, and the worst through each port group of the eight
+# instances, for setup and hold. A report without a timed path says so.
+foreach {check side} {setup max hold min} {
+    foreach clock {clk aclk} {
+        report_checks -path_delay $side -to [get_clocks $clock] -group_path_count 1 -sort_by_slack \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out_dir/worst_${check}_$clock.rpt
+    }
+    dict for {group ports} $port_groups {
+        set pins [get_pins [concat {*}[lmap instance $instances { lmap port $ports { string cat $instance/ $port } }]]]
+        report_checks -path_delay $side -through $pins -group_path_count 1 -sort_by_slack \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out_dir/worst_${check}_$group.rpt
+    }
+}
+
+# ARRIVALS AT THE GROUPS' PINS
+# The figures behind the budget revision, in arrivals.tsv: for each instance and port group, the
+# latest arrival (inputs) or requirement (outputs) at the pins and the earliest, against the
+# instance's own mean clock arrival, in the terms of the partition's -max and -min delays. An
+# output's requirement is taken from its arrival and slack, less the clock uncertainty.
+set period [get_property [get_clocks clk] period]
+set uncertainty {setup 30 hold 8}
+set mean {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[regexp {^(u_group_\d+)/} [get_full_name $pin] -> instance]} {
+        dict lappend mean $instance [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+}
+proc bound {side values} {
+    set values [lsearch -all -inline -not -exact $values ""]
+    if {![llength $values]} { return "" }
+    tcl::mathfunc::$side {*}$values
+}
+set arrivals [open $out_dir/arrivals.tsv.part w]
+foreach instance $instances {
+    set reference [expr {[tcl::mathop::+ {*}[dict get $mean $instance]] / [llength [dict get $mean $instance]]}]
+    dict for {group ports} $port_groups {
+        foreach direction {input output} {
+            set latest {}
+            set earliest {}
+            foreach pin [get_pins -quiet [lmap port $ports { string cat $instance/ $port }] -filter "direction == $direction"] {
+                set late [bound max [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
+                set early [bound min [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]]
+                if {$direction eq "input"} {
+                    if {$late ne ""} { lappend latest [expr {$late - $reference}] }
+                    if {$early ne ""} { lappend earliest [expr {$early - $reference}] }
+                    continue
+                }
+                set setup [get_property $pin slack_max]
+                set hold [get_property $pin slack_min]
+                if {$late ne "" && $setup ne "" && abs($setup) < 1e6} {
+                    lappend latest [expr {$reference + $period - [dict get $uncertainty setup] - $late - $setup}]
+                }
+                if {$early ne "" && $hold ne "" && abs($hold) < 1e6} {
+                    lappend earliest [expr {$reference + [dict get $uncertainty hold] - $early + $hold}]
+                }
+            }
+            if {![llength $latest] && ![llength $earliest]} continue
+            puts $arrivals [join [list $instance $group $direction [figure $reference] \
+                [figure [expr {[llength $latest] ? [bound max $latest] : "none"}]] \
+                [figure [expr {[llength $earliest] ? [bound min $earliest] : "none"}]]] \t]
+        }
+    }
+}
+close $arrivals
+file rename -force $out_dir/arrivals.tsv.part $out_dir/arrivals.tsv
 
 # BRIDGE AND RING MASTER
 # aclk reaches only the bridge, whose requests and responses cross to the ring master on clk.
