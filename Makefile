@@ -432,9 +432,22 @@ export FLAT_PARTITION := service_group
 export FLAT_PARTITION_COUNT := 8
 export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
 
-# The table in doc/budgets.rst is generated from the summaries of the run named by FLAT_RUN.
+# The table in doc/budgets.rst is generated from the summaries of the run named by FLAT_RUN, the
+# arrivals that the one budget revision used and the flat summaries before it, kept in runs/flat,
+# and the budgets before the revision, taken from the commit that last held them.
+BUDGETS_BEFORE_COMMIT := f7e0eaf
+BUDGETS_BEFORE := $(BUILD)/budgets_before
 budget-table:
-	python3 scripts/budget_table.py $(FLAT_BUDGETS) --run '$(FLAT_RUN)' --rst doc/budgets.rst $(FLAT_SUMMARIES)
+	mkdir -p $(BUDGETS_BEFORE)
+	git show $(BUDGETS_BEFORE_COMMIT):constraints/service_group.sdc > $(BUDGETS_BEFORE)/service_group.sdc
+	git show $(BUDGETS_BEFORE_COMMIT):constraints/service_group.shift.sdc > $(BUDGETS_BEFORE)/service_group.shift.sdc
+	python3 scripts/budget_table.py $(FLAT_BUDGETS) --run '$(FLAT_RUN)' --rst doc/budgets.rst \
+	    --before $(foreach run,$(FLAT_RUNS),runs/flat/14_signoff/$(run).tsv) --before-run 14_signoff \
+	    --before-sdc $(BUDGETS_BEFORE)/service_group.sdc --before-shift-sdc $(BUDGETS_BEFORE)/service_group.shift.sdc \
+	    --revision $(foreach corner,slow fast,runs/flat/15_group_clock_balance/func_$(corner)_arrivals.tsv) \
+	    --revision-run 15_group_clock_balance \
+	    --scan-enable $(foreach corner,slow fast,runs/flat/14_signoff/scan_en_$(corner)_arrivals.tsv) \
+	    --scan-enable-run 14_signoff $(FLAT_SUMMARIES)
 
 # The flat check must stop on the bad inputs kept in tests/cases
 test-flat-timing:
