@@ -77,7 +77,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=latency",
-      "+test=registers"
+      "+test=registers,enqueue_count"
     ]
   },
   "spec": "doc/interface.rst",

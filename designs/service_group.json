@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=latency",
-      "+test=registers"
+      "+test=registers,enqueue_count"
     ],
     "instance": "dut.u_group_0"
   },

@@ -11,6 +11,8 @@ module froghopper_tsr_tb;
   int mclk_period = 100;
   int scale = 100;                               // percent of each run's packet count
   real period_ns = 0.9765625;
+  longint watchdog = 150000;                     // cycles for each test of a run
+  longint watchdog_end = 150000;                 // cycle at which the current test is stopped
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1052,6 +1054,20 @@ module froghopper_tsr_tb;
   // 11. LATENCY AND ARBITRATION
 
   // 12. REGISTER MAP
+
+  // 13. ENQUEUED PAST BIT 12
+  // One stream hits in every group, each group on a channel of its own (channel 20 in group 4), so
+  // that every group links ENQUEUE_PACKETS packets to one channel. A slot is freed only by egress,
+  // at 47 words a packet, so the run takes about 50 cycles a packet. The bench keeps at most
+  // ENQUEUE_IN_FLIGHT packets between its queue and the end of egress in any group, which keeps
+  // egress busy and every packet clear of the cap and a full pool.
+  localparam int ENQUEUE_PACKETS = 4100;
+  localparam int ENQUEUE_IN_FLIGHT = 8;
+  localparam int ENQUEUE_MCLK_PERIOD = 32;       // RATE 0xFFFF then gives a packet's tokens in 24 cycles
+
+  function automatic int enqueue_channel(int g);
+    return (5 * g) % CHANNELS;
+  endfunction
 
   // TEST SEQUENCES
   class tsr_bench;
@@ -2337,6 +2353,59 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // Packets sent by the bench and not yet out of egress, in the group furthest behind.
+    function automatic int enqueue_in_flight(int sent, int base[GROUPS]);
+      int most = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (sent - (mon_packets[g] - base[g]) > most)
+          most = sent - (mon_packets[g] - base[g]);
+      return most;
+    endfunction
+
+
+    task automatic test_enqueue_count();
+      int packets = ENQUEUE_PACKETS * scale / 100;
+      int base[GROUPS];
+      int s;
+      logic [31:0] value;
+      longint start;
+      start_up();
+      mclk_period = ENQUEUE_MCLK_PERIOD;
+      s = stim.add_stream(enqueue_channel(0));
+      for (int g = 0; g < GROUPS; g++) begin
+        load_stream(g, s, 0, 0, 0, enqueue_channel(g));
+        set_pacing(g, enqueue_channel(g), 'hFFFF, 'hFF_FFFF);
+      end
+      // The run takes about 50 cycles a packet, well beyond the watchdog of the shorter runs.
+      watchdog_end = cycle + watchdog + 52 * packets;
+      foreach (base[g])
+        base[g] = mon_packets[g];
+      start = cycle;
+      for (int i = 0; i < packets; i++) begin
+        while (enqueue_in_flight(i, base) >= ENQUEUE_IN_FLIGHT)
+          @(posedge clk);
+        send_stream(i % 2, s);
+      end
+      wait_ingress_idle();
+      wait_cycles(60);
+      $display("enqueue_count: %0d packets linked in %0d cycles, %0.2f cycles a packet", packets, cycle - start,
+               real'(cycle - start) / real'(packets));
+      if (packets < 4096)
+        note($sformatf("%0d packets do not reach bit 12 of ENQUEUED", packets));
+      // Every packet is linked once its last beat is in, whether or not egress has sent it.
+      for (int g = 0; g < GROUPS; g++) begin
+        read_value(g, g_enqueued(enqueue_channel(g)), value);
+        check_equal($sformatf("group %0d ENQUEUED[%0d] with the last packets still queued", g, enqueue_channel(g)),
+                    value, packets);
+      end
+      drain(0);
+      for (int g = 0; g < GROUPS; g++)
+        check_equal($sformatf("group %0d packets sent on channel %0d", g, enqueue_channel(g)),
+                    groups[g].emitted[enqueue_channel(g)], packets);
+      check_counters();
+    endtask
+
+
     task automatic write_read_same_edge(int block, int offset, logic [31:0] data);
       int id = axi_submit(AXI_WRITE_READ, reg_addr(block, offset), data, 4'hF);
       wait (axi_completed > id);
@@ -2524,7 +2593,43 @@ module froghopper_tsr_tb;
   tsr_bench bench;
 
   // RUN
-  longint watchdog = 150000;
+  // +test= names one test, or several separated by commas, which run one after the other in one
+  // simulation. Each starts with both resets. A test that fails ends the run.
+  string tests[$];
+
+  function automatic void split_tests();
+    int from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > from)
+          tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic int all_errors();
+    int n = errors;
+    for (int g = 0; g < GROUPS; g++)
+      n += mon_errors[g];
+    return n;
+  endfunction
+
+  // The settings that a test may leave behind, back to their defaults for the next one.
+  task automatic between_tests();
+    if (!$value$plusargs("mclk_period=%d", mclk_period))
+      mclk_period = 100;
+    mclk_auto = 1;
+    mclk_requests = 0;
+    axi_ready_percent = 100;
+    capture_mode = 0;
+    check_latency = 0;
+    ing_hold[0] = 0;
+    ing_hold[1] = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      eg_ready_percent[g] = 100;
+      eg_stall[g] = 0;
+    end
+  endtask
 
   task automatic finish_run();
     int monitor_errors = 0;
@@ -2547,27 +2652,43 @@ module froghopper_tsr_tb;
     #2;
     stim = new(seed);
     bench = new();
-    case (test_name)
-      "workload": bench.test_workload();
-      "random": bench.test_random();
-      "malformed": bench.test_malformed();
-      "buffer": bench.test_buffer();
-      "table": bench.test_table();
-      "pcr": bench.test_pcr();
-      "pacer": bench.test_pacer();
-      "backpressure": bench.test_backpressure();
-      "core_reset": bench.test_core_reset();
-      "axi_reset": bench.test_axi_reset();
-      "latency": bench.test_latency();
-      "registers": bench.test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests();
+    if (tests.size() == 0)
+      fail($sformatf("no test in +test=%s", test_name));
+    foreach (tests[i]) begin
+      longint from;
+      from = cycle;
+      if (i > 0) begin
+        if (all_errors() > 0)
+          break;
+        between_tests();
+      end
+      watchdog_end = cycle + watchdog;
+      case (tests[i])
+        "workload": bench.test_workload();
+        "random": bench.test_random();
+        "malformed": bench.test_malformed();
+        "buffer": bench.test_buffer();
+        "table": bench.test_table();
+        "pcr": bench.test_pcr();
+        "pacer": bench.test_pacer();
+        "backpressure": bench.test_backpressure();
+        "core_reset": bench.test_core_reset();
+        "axi_reset": bench.test_axi_reset();
+        "latency": bench.test_latency();
+        "registers": bench.test_registers();
+        "enqueue_count": bench.test_enqueue_count();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      if (tests.size() > 1)
+        $display("test %s: %0d cycles", tests[i], cycle - from);
+    end
     finish_run();
   end
 
   always @(posedge clk)
-    if (cycle > watchdog) begin
-      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog));
+    if (cycle > watchdog_end) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
       finish_run();
     end
 
