@@ -3,7 +3,8 @@ Froghopper-TSR design review
 
 The plan was read against the requirements before design work started, in passes that
 each worked concrete cases through one kind of fault: ordinary operation, limits and mode
-changes, and budgets. A second reading of the plan added cases 12 to 17. Each row gives the
+changes, and budgets. A second reading of the plan added cases 12 to 17, and a review of what had landed by run 14
+added cases 18 to 22. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -155,3 +156,41 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - Residence ends when word 0 is accepted. Word 1 waits for the correction of the count
        at that moment.
      - ``pcr``, ``backpressure``
+   * - 18
+     - Flat timing at FF: ``ing1_data[127]`` launches at the chip's budget reference, a register
+       in ``u_group_7`` (early 287.6 ps), and is captured at 350.6 ps (late). The groups' registers
+       sit 5 to 33 ps ahead of the top's, so the ingress inputs miss hold by 9.1 ps on 165
+       endpoints, while the top alone passes.
+     - high
+     - The ECO stage balances each group's clock pin and ``aclk`` against the top's registers on
+       the routed extraction, and the extraction now carries the vias (case 19).
+     - runs 15 and 16; flat timing and clock tree checks of run 17
+   * - 19
+     - The flow's extraction takes the kit's via resistances in kohm as ohms, so the partition's
+       mean insertion at SS reads 231.4 ps against 265.1 ps with the vias. The views and every
+       post-route report are optimistic, most of all on clock leaves.
+     - high
+     - The cut layers are scaled to ohms before extraction.
+     - run 16; sign-off slack of run 17
+   * - 20
+     - The partition's budgets differ from what the top gives it: ``bus_in`` at 500 ps against
+       230 ps used, ``egress`` at 520 ps against 765 ps needed, and every ``-min`` at 0 where
+       ``eg_ready`` arrives 21 ps ahead of the clock at FF.
+     - medium
+     - One revision from flat timing: the latest figure at SS plus 10 ps and the earliest at FF
+       less 10 ps, per port group, then a reclose.
+     - run 16; partition sign-off and flat timing of run 17
+   * - 21
+     - The top grows from 13,033 cells after the clock trees to 18,387 after global route, with
+       4,608 buffers for a noise rule that no sign-off limit asks for and hold buffers on ends
+       that already meet the margin.
+     - medium
+     - The top's repair turns the noise cure off, and hold repair pads only ends under its
+       margin.
+     - run 16; cells of run 17
+   * - 22
+     - A stuck bit 12 in the read path of ``ENQUEUED[c]`` survives every bench run, since no run
+       links 4,096 packets to one channel.
+     - low
+     - The ``enqueue_count`` test links 4,100 packets per group, one channel each.
+     - mutant check of run 17

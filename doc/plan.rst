@@ -337,6 +337,17 @@ Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, in
 modes. The resets are asynchronous and bounded by a maximum delay into their
 synchronizers. The partition's budgets are given with its constraints.
 
+The partition's budgets were revised once, as the requirements ask, from flat timing of run 15,
+after the top's ECO stage had balanced the groups' clock pins against the top's registers. Each
+``-max`` delay became the latest arrival or requirement at the groups' pins over the eight
+instances at SS plus 10 ps, and each ``-min`` the earliest at FF less 10 ps, rounded outward to
+10 and 5 ps. The revision lowered ``bus_in`` from 500 to 240 ps and ``ring_out`` from 470 to
+420 ps, raised ``egress`` from 520 to 780 ps, ``eg_ready`` from 520 to 560 ps and the scan ports
+in functional mode from 400 to 680 and 700 ps, gave ``scan_en`` its own 400 ps, and replaced
+every ``-min`` of 0 by a measured value from -35 ps (``eg_ready``) to 70 ps (``scan_en``). The
+partition was then closed again against them (run 16). Partition port budgets against flat
+timing, section Revision, holds the table. No further revision is made.
+
 Resets
 ------
 
@@ -425,3 +436,4 @@ not: flat timing with extracted parasitics over all eight instances at both corn
 budget table, utilization, channels between groups, SLVT share per level, scan chain
 length and domain, the scan shift simulation, the four-state reset simulation, the
 header-to-buffer-write latency, and the clock trees' insertion and skew at each level.
+``make handoff`` writes the hand-off views of both levels and reads each one back.
