@@ -55,3 +55,8 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 14_signoff service_group,service_group,sign-off,30.5,,9.2,,0,4113.9
 14_signoff froghopper_tsr,froghopper_tsr,sign-off,8.7,,8.3,,0,2373.2
 14_signoff flat,froghopper_tsr flat,final,21.1,0.0,-9.1,,,
+15_group_clock_balance froghopper_tsr,froghopper_tsr,ECO,10.5,,8.2,,,
+15_group_clock_balance flat,froghopper_tsr flat,final,19.9,0.0,-0.2,,,
+16_vias_budgets_repair service_group,service_group,sign-off slack,25.6,,2.1,,,
+16_vias_budgets_repair froghopper_tsr,froghopper_tsr,sign-off slack,31.4,,9.0,,,
+16_vias_budgets_repair flat,froghopper_tsr flat,final,27.3,0.0,3.3,,,

@@ -160,9 +160,10 @@ foreach group $groups {
 }
 
 # ACLK BALANCE
-# The aclk chain matches the top's clk registers at SS on estimated wires, and extracted the
-# bridge came out 37 ps ahead of the ring master at SS and 46 ps at FF (run 16). Buffers are
-# chained at aclk's root in the same way, against the ring master's registers.
+# The aclk chain matches the top's clk registers at SS on estimated wires. Routed, the bridge
+# came out 5 ps ahead of the ring master at SS and 20 ps at FF on this extraction, and 37 and
+# 46 ps in flat timing on the sign-off's (run 16). Buffers are chained at aclk's root in the
+# same way, against the ring master's registers.
 proc mean_arrival {pins corner clock} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner $clock }]] / [llength $pins]}
 }
