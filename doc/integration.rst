@@ -1,0 +1,642 @@
+Froghopper-TSR integration notes
+================================
+
+Froghopper-TSR is the transport stream router of a cable edge-QAM chip, hardened in ASAP7 at
+1.024 GHz. The chip places one block, the top level ``froghopper_tsr``. It holds the partition
+``service_group`` eight times as ``u_group_0`` to ``u_group_7``, north to south, in one column
+east of a strip of top logic on the west. Ingress, the register interface, resets and test
+enter on the west edge, and each group's egress leaves on the east edge level with the group.
+
+The figures come from two runs:
+
+- Run 16 (Vias in the extraction, the budget revision and the top's repair buffers) is the
+  current layout. It was built at 8 and at 6 threads, which gave identical stage reports. On
+  it we have the clock tree check (``make clock-check``), the log of the top's ECO stage, flat
+  timing (``make flat-timing``), and the sign-off of each level with only its parasitics and
+  slack checks.
+- Run 14 (Static drop and gate-level simulation at the top) is the last full ``make signoff``.
+  Its static drop and power stand in for run 16's, which have not been measured. The closing
+  run (run 17) will replace them.
+
+Outline and pins
+----------------
+
+The die is 197.478 x 973.62 um with its origin at the lower left corner (run 16, final DEF
+``build/froghopper_tsr/6_final.def``). Every signal pin is an M4 shape of 0.084 x 0.024 um on
+the west or the east edge, and no pin lies on the north or south edge. The abstract closes M1 to
+M9 over the whole outline, so the chip routes nothing across the block on those layers and
+reaches each pin at the edge (Hand-off to chip integration, section Abstracts).
+
+.. list-table:: Pins of ``froghopper_tsr`` (run 16, pin centres)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - y (um)
+     - the chip connects
+   * - ``clk``
+     - west
+     - 486.828
+     - the core clock tree, 1.024 GHz
+   * - ``aclk``
+     - west
+     - 487.788
+     - ``clk`` divided by two outside the block
+   * - ``ing0_*``, ``ing1_*`` (264 pins)
+     - west
+     - 483.180 to 546.732
+     - the two IP video front ends
+   * - ``s_axi_*`` (128 pins), ``mclk_sync``, ``rst_n``, ``aresetn``, ``scan_en``,
+       ``test_mode``
+     - west
+     - 546.828 to 586.764
+     - the register fabric (AXI4-Lite on ``aclk``), the master clock sync pulse, the reset
+       controller and the test controller
+   * - ``scan_in[175:160]``
+     - west
+     - 386.892 to 388.332
+     - the test controller (the top's own chains)
+   * - ``scan_out[175:160]``
+     - west
+     - 425.292 to 426.732
+     - the test controller
+   * - ``scan_in``, ``scan_out`` bits 20N to 20N+19
+     - west
+     - level with ``u_group_N``, below
+     - the test controller (group N's chains)
+   * - ``egN_*`` (41 pins for each N)
+     - east
+     - level with ``u_group_N``, below
+     - the modulator bank, service group N
+   * - ``VDD``, ``VSS``
+     - top face, M9
+     - full height
+     - the bumps (see Power)
+
+.. list-table:: Group rows (run 16, y in um)
+   :header-rows: 1
+
+   * - group
+     - ``u_group_N`` outline
+     - ``egN_*``, east
+     - ``scan_in``, west
+     - ``scan_out``, west
+   * - 0
+     - 850.224 to 964.434
+     - 873.516 to 877.836
+     - 850.956 to 963.276
+     - 900.972 to 904.428
+   * - 1
+     - 730.080 to 844.290
+     - 753.420 to 757.740
+     - 730.860 to 843.180
+     - 780.876 to 784.332
+   * - 2
+     - 609.888 to 724.098
+     - 633.228 to 637.548
+     - 610.668 to 722.988
+     - 660.684 to 664.140
+   * - 3
+     - 489.744 to 603.954
+     - 513.036 to 517.356
+     - 586.860 to 602.796
+     - 588.108 to 589.932
+   * - 4
+     - 369.600 to 483.810
+     - 392.940 to 397.260
+     - 370.380 to 386.796
+     - 384.300 to 386.124
+   * - 5
+     - 249.456 to 363.666
+     - 272.748 to 277.068
+     - 250.188 to 362.508
+     - 300.204 to 303.660
+   * - 6
+     - 129.312 to 243.522
+     - 152.652 to 156.972
+     - 130.092 to 242.412
+     - 180.108 to 183.564
+   * - 7
+     - 9.168 to 123.378
+     - 32.460 to 36.780
+     - 9.900 to 122.220
+     - 59.916 to 63.372
+
+The groups span x = 21.168 to 191.430 um. The chains of ``u_group_3`` and ``u_group_4`` are
+kept out of the band of ingress, control and top scan pins, so their pins use only the part of
+the group's height outside it. The port list and the meaning of each port are given in
+Froghopper-TSR interface, section Ports.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 976.5625 ps (1.024 GHz, 100 times the master clock)
+     - every core register and the eight groups
+   * - ``aclk``
+     - 1,953.125 ps (512 MHz)
+     - the AXI bridge only
+   * - both, mode ``shift``
+     - 10 ns
+     - scan shift
+
+``aclk`` is ``clk`` divided by two outside the block, with its rising edges on every other
+rising edge of ``clk``. The paths between the bridge and the ring master are timed as
+synchronous, so the chip must deliver the two clocks to their pins with those rising edges
+aligned. The constraints carry 30 ps setup and 8 ps hold uncertainty and a 5% derate on cells
+and nets (10% on the SRAM macros).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's trees start at its clock pins. The chip's tree must reach ``clk`` and ``aclk`` at
+the pins earlier than the chip's registers that exchange data with the block, by the insertion
+below, so that both sides see one edge. The port budgets assume this.
+
+.. list-table:: Insertion from the clock pin, midway between early and late arrival, in ps
+   (run 16, clock tree check on the flow's extraction)
+   :header-rows: 1
+
+   * - tree
+     - registers
+     - SS, min / mean / max
+     - FF, min / mean / max
+   * - ``clk``, the top's own registers
+     - 2,662
+     - 500.6 / 512.4 / 522.7
+     - 309.6 / 317.8 / 327.1
+   * - ``clk``, each group (pin arrival plus the partition's mean)
+     - 5,374 in each
+     - group means 517.4 to 528.7
+     - group means 315.3 to 332.3
+   * - ``aclk``, the bridge
+     - 173
+     - 527.9 / 529.6 / 531.4
+     - 301.3 / 306.2 / 308.2
+   * - ``clk`` inside one partition, from its own pin
+     - 5,374
+     - 258.1 / 265.1 / 271.3
+     - 154.5 / 160.6 / 168.0
+
+Balance of the groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree reaches each group's clock pin earlier than the top's registers by the group's
+own insertion, so that the tap registers beside a group and the group's registers see one edge.
+This is done in two steps.
+
+- The tree builder balances each group's clock pin plus the insertion carried by the group's
+  timing view against the top's own registers, on wires estimated on M5. ``aclk`` then gets a
+  chain of buffers at its root until its mean arrival at SS reaches that of the ``clk``
+  registers.
+- The ECO stage, on the routed extraction, measures each group's pin plus the view's insertion
+  against the mean of the 290 ingress registers at SS and FF, and chains delay buffers after
+  the group's leaf driver until the mean of the two offsets is within 10 ps. It does the same
+  for ``aclk`` at the bridge against ``clk`` at the ring master.
+
+In run 16 the ingress registers' mean arrival was 516.0 ps at SS and 317.8 ps at FF. Every
+group was already within 10 ps, so no group took a buffer. ``aclk`` took one buffer at its root.
+The plan holds both offsets to 5% of the ``clk`` period, 48.8 ps, at SS and FF
+(Froghopper-TSR plan, section Clocking).
+
+.. list-table:: Offsets in ps, late positive (run 16)
+   :header-rows: 1
+
+   * - clock pin
+     - ECO, against the ingress registers, SS / FF
+     - ECO buffers
+     - clock tree check, against the top's registers, SS / FF
+   * - ``u_group_0``
+     - -1.5 / +12.7
+     - 0
+     - +10.7 / +11.1
+   * - ``u_group_1``
+     - -1.6 / +10.4
+     - 0
+     - +10.6 / +8.9
+   * - ``u_group_2``
+     - -6.5 / +3.4
+     - 0
+     - +5.6 / +1.8
+   * - ``u_group_3``
+     - -7.1 / +5.5
+     - 0
+     - +5.0 / +3.9
+   * - ``u_group_4``
+     - -3.1 / +1.9
+     - 0
+     - +9.1 / +0.3
+   * - ``u_group_5``
+     - -6.4 / -0.9
+     - 0
+     - +5.8 / -2.4
+   * - ``u_group_6``
+     - +2.1 / +11.8
+     - 0
+     - +14.2 / +10.2
+   * - ``u_group_7``
+     - +4.1 / +16.1
+     - 0
+     - +16.3 / +14.5
+   * - ``aclk`` at the bridge against ``clk`` at the ring master
+     - -5.2 / -20.0 before, +9.6 / -11.2 after
+     - 1
+     - +9.8 / -11.2
+
+Budget reference
+~~~~~~~~~~~~~~~~
+
+Every port budget of a level counts from the clock arrival at one register, the one nearest the
+mean arrival over the level's own registers at that corner. At the top the groups are not among
+those registers. The sign-off of run 16 took ``u_spine.u_tap_4.fields[86]`` at SS and
+``u_spine.u_tap_3.fields[168]`` at FF for ``clk``, and ``u_bridge.request_addr[11]`` at SS and
+``u_bridge.request_addr[9]`` at FF for ``aclk``. The hand-off constraints name one register
+chosen at all corners at once, which can differ (Hand-off to chip integration, section
+Constraints). That register's clock arrives at about its tree's mean insertion after the edge
+at the clock pin. In the chip's terms, data for an input with a budget of 390 ps may reach the
+pin up to 390 ps after the edge reaches that register, and an output with a budget of 440 ps
+leaves the chip 440 ps before the next edge there.
+
+Two extractions
+~~~~~~~~~~~~~~~
+
+The figures above come from the flow's extraction, which the timing views are also made from.
+The hand-off SPEF is the sign-off's extraction, which flat timing reads. In run 16 flat timing
+puts ``clk`` at the ring master at 553.0 ps (SS) and 345.2 ps (FF), 33.2 and 27.8 ps later than
+the clock tree check, and the groups' mean arrivals at FF at 322.1 to 350.5 ps against 315.3 to
+332.3 ps. ``aclk`` at the bridge agrees within 1.6 ps. The flow extracts before fill and the sign-off after it. We have
+not worked out how much of the difference that explains.
+
+Resets
+------
+
+Both resets are asynchronous active-low inputs. Each is synchronized to its own clock on both
+edges by two plain flip-flops, so a reset takes effect, and ends, on a clock edge. The clocks
+must therefore run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - held low for at least
+     - alone, it
+   * - ``rst_n``
+     - ``clk``
+     - eight ``clk`` cycles
+     - returns the core, all groups included, to idle with empty queues and the master time at
+       0. Each group then clears its table (256 cycles), and ``ingN_ready`` stays low until all
+       eight are done. The bridge holds its readies low while the reset lasts and answers an
+       access that it cut off with SLVERR.
+   * - ``aresetn``
+     - ``aclk``
+     - eight ``clk`` cycles (four ``aclk`` cycles)
+     - returns the bridge to idle. The core runs on and packet traffic is not touched. The
+       bridge accepts nothing until an access already inside the block has finished.
+
+The cycle counts at each port during and after a reset are given in Froghopper-TSR interface,
+section Resets. The RTL assertions arm only after eight consecutive low ``clk`` edges (four
+``aclk`` edges in the bridge), the specified minimum, so a shorter pulse does not arm them.
+
+In the functional mode each reset must reach the first flop of its synchronizer within one
+``clk`` period (976.5625 ps, clock latency not counted), and hold is not checked. With
+``test_mode`` high the synchronizers are bypassed and the resets reach the flops directly. The
+shift mode bounds them to one shift cycle of 10 ns, and the tester holds them still around each
+shift edge.
+
+Power
+-----
+
+.. list-table:: Supply grid (run 16)
+   :header-rows: 1
+
+   * - level
+     - layers
+     - supply pins
+   * - ``service_group``
+     - M1 and M2 follow-pins. M5 straps 0.12 um wide every 2.7 um in the core and every 4.0 um
+       over the macros, joined to the macros' M4 rails. M6 straps 0.288 um wide every 5.4 um.
+     - the M6 straps, 21 ``VDD`` and 21 ``VSS``, each across the full width
+   * - ``froghopper_tsr``
+     - M1 and M2 follow-pins, M5 and M6 straps every 5.4 um for the strips' own cells. M7
+       straps 0.544 um wide every 5.4 um over the whole die, joined to the groups' M6 pins. M8
+       and M9 straps 2.0 um wide every 12.5 um.
+     - the M9 straps, 16 ``VDD`` (x = 7.08 to 194.58 um) and 16 ``VSS`` (x = 3.08 to 190.58 um),
+       each over the full height
+
+Bumps
+~~~~~
+
+The drop analysis assumes one ``VDD`` and one ``VSS`` bump in every 50 x 50 um square of the
+die, counted from its lower left corner. The ``VDD`` pad is centred 12.5 um above the square's
+lower edge and the ``VSS`` pad 37.5 um above it. Each bump is entered as five points, 4 um
+apart, on the M9 strap of its net nearest the middle of the square, under its 16 um pad. The top
+row of squares is 23.62 um tall and has room for the ``VDD`` pads alone, so there are 80 ``VDD``
+and 76 ``VSS`` bumps. The points in the top's sign-off configuration equal those computed from
+run 16's DEF by the project's bump script. The chip's bump map must match this pattern, or the
+drop figures below do not hold.
+
+Static drop and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 3% static drop per rail in total, shared out as 0.5% in the partition
+and 2.5% at the top. The two add, since the partition's pins sit at the top grid's local
+voltage. The figures count from the bump points, so drop in the package and the bumps is not
+in them.
+
+.. list-table:: Run 14, not yet measured on run 16's layout
+   :header-rows: 1
+
+   * - level
+     - limit per rail
+     - ``VDD``
+     - ``VSS``
+     - power
+   * - ``service_group``
+     - 0.5%
+     - 0.37%
+     - 0.37%
+     - 41.6 mW for one group
+   * - ``froghopper_tsr``
+     - 2.5%
+     - 1.88%
+     - 2.36%
+     - 341.3 mW, the eight groups included at 41.6 mW each
+   * - both, added
+     - 3%
+     - 2.25% at most
+     - 2.73% at most
+     -
+
+Run 14 records one drop figure for the partition, which we take for both rails. At the top
+``VSS``, with four fewer bumps, is the tighter rail.
+
+Scan and test
+-------------
+
+Every functional register is a scan flop (``SDFH*``), and the four flops of the two reset
+synchronizers stay outside the chains. Chains never mix ``clk`` and ``aclk`` and never cross
+from a group to the top. We traced every chain in run 16's final netlists from its ``scan_in``
+port through the flops' scan inputs to its ``scan_out`` port. At the top, each group's 20
+chains pass between the block's pins and the group's pins through buffers only.
+
+.. list-table:: Scan chains (run 16)
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - flops in each
+     - clock
+   * - ``scan_in[20N+k]``, ``scan_out[20N+k]``, group N = 0 to 7, k = 0 to 19
+     - 160 (20 in each group)
+     - 268 or 269 (5,374 in each group)
+     - ``clk``
+   * - ``scan_in[174:160]``, ``scan_out[174:160]``
+     - 15
+     - 177 or 178 (2,660 in all)
+     - ``clk``
+   * - ``scan_in[175]``, ``scan_out[175]``
+     - 1 (the bridge)
+     - 171
+     - ``aclk``
+
+The design rule is at most 300 flops in a chain. The flops have only an inverted output, so
+each chain's polarity is read from the final netlist.
+
+- ``scan_en`` and ``test_mode`` are low in functional operation, and the functional
+  constraints hold them there.
+- In the mode ``shift`` both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` high. The
+  clock gates take ``scan_en`` on their test enable, so every gate is open while it is high.
+- ``scan_en`` changes only between shift cycles. The layout times it at the core clock only to
+  give it a buffer tree, with no budget outside the block.
+- The constraints hold two modes, ``func`` and ``shift``. No capture mode with ``test_mode``
+  high is timed.
+
+Port budgets
+------------
+
+Budgets are in ps and count from the reference register of the budget's clock (see Budget
+reference). Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, in
+both modes. The shift mode keeps the functional budgets on the functional ports.
+
+.. list-table:: Top level (``froghopper_tsr``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+     - far end
+   * - ``ing0_*``, ``ing1_*``
+     - ``clk``
+     - 390 / 0
+     - 390 / 0
+     - adjacent front end
+   * - ``eg*``
+     - ``clk``
+     - 440 / 0
+     - 440 / 0
+     - modulator bank
+   * - ``s_axi_*``
+     - ``aclk``
+     - 1,070 / 0
+     - 1,070 / 0
+     - distant fabric
+   * - ``mclk_sync``
+     - ``clk``
+     - 490 / 0
+     -
+     -
+   * - ``scan_in``, ``scan_out``, mode ``func``
+     - ``clk``
+     - 400 / 0
+     - 400 / 0
+     -
+   * - ``scan_in``, ``scan_out``, mode ``shift``
+     - ``clk``, 10 ns
+     - 3,000 / 0
+     - 3,000 / 0
+     -
+   * - ``rst_n``, ``aresetn``
+     -
+     - see Resets
+     -
+     -
+
+In the top's sign-off of run 16 the worst setup path at SS runs from ``ing1_valid`` into
+``u_ingress_1.ready`` (+31.4 ps), so the ingress input budget has the least room. The worst
+output paths are ``eg3_data[28]`` for hold at FF (+47.4 ps) and ``scan_out[173]`` for setup at
+SS (+149.3 ps).
+
+The partition's budgets were revised once, from flat timing of run 15, and run 16 is the first
+layout closed against them. The rule and the table before and after the revision are in
+Partition port budgets against flat timing, section Revision. The flat slack below is the worst
+of any path through that port group's pins in the eight instances.
+
+.. list-table:: Partition (``service_group``) after the revision, with run 16's flat slack
+   :header-rows: 1
+
+   * - port group
+     - dir
+     - max / min
+     - flat setup, SS
+     - flat hold, FF
+   * - ``bus_*`` except ``bus_ready``
+     - in
+     - 240 / 0
+     - +369.6
+     - +46.8
+   * - ``bus_ready``
+     - out
+     - 520 / 15
+     - +605.1
+     - +25.4
+   * - ``rst_n``
+     - in
+     - 210 / 10
+     - +156.7
+     - +65.4
+   * - ``ring_in_flit``
+     - in
+     - 600 / 10
+     - +337.0
+     - +43.8
+   * - ``ring_out_flit``
+     - out
+     - 420 / 15
+     - +401.6
+     - +43.8
+   * - ``eg_*`` except ``eg_ready``
+     - out
+     - 780 / 15
+     - +213.2
+     - +26.3
+   * - ``eg_ready``
+     - in
+     - 560 / -35
+     - +97.2
+     - +28.3
+   * - ``scan_en``, mode ``func``
+     - in
+     - 400 / 70
+     - +113.6 (all scan ports)
+     - +19.6 (all scan ports)
+   * - ``scan_in``, mode ``func``
+     - in
+     - 680 / -15
+     -
+     -
+   * - ``scan_out``, mode ``func``
+     - out
+     - 700 / 0
+     -
+     -
+   * - ``scan_in``, ``scan_out``, mode ``shift``
+     - in, out
+     - 3,500 / 0
+     - +6,537.0 (all scan ports)
+     - +19.6 (all scan ports)
+
+Timing results
+--------------
+
+.. list-table:: Sign-off slack in ps, parasitics and slack checks only (run 16)
+   :header-rows: 1
+
+   * - level
+     - func setup, SS
+     - func hold, SS
+     - func hold, FF
+     - shift setup, SS
+     - shift hold, FF
+   * - ``service_group``
+     - +25.6
+     - +23.0
+     - +2.1
+     - +6,229.0
+     - +3.4
+   * - ``froghopper_tsr``
+     - +31.4
+     - +23.8
+     - +9.0
+     - +6,521.7
+     - +9.0
+
+.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 16)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - failing endpoints
+     - ``aclk`` at the bridge less ``clk`` at the ring master
+   * - ``func``
+     - SS
+     - +27.3
+     - +22.9
+     - 0
+     - -22.8
+   * - ``func``
+     - FF
+     - +254.2
+     - +3.3
+     - 0
+     - -37.4
+   * - ``shift``
+     - SS
+     - +6,514.7
+     - +22.9
+     - 0
+     - -37.3
+   * - ``shift``
+     - FF
+     - +6,677.6
+     - +3.3
+     - 0
+     - -46.0
+
+The worst flat hold path lies inside every group, from ``u_banks.write_data_q[63]`` into the
+SRAM of bank 3, and carries the macro's 10% derate. The partition's own worst hold at FF
+(+2.1 ps) is a scan path from ``scan_in[0]``.
+
+What rests on estimates
+-----------------------
+
+- The fakeram macros have typical timing views only. Each corner reads the same view, and the
+  constraints derate the macros by 10% in place of 5%. Every path through a macro is an
+  estimate, the worst flat hold path among them.
+- Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
+  ``fakeram_256x128``, so 18 mW of each group's 41.6 mW (run 14) is assumed.
+- The static drop assumes the bump pattern under Bumps and comes from run 14's layout.
+- The kit has one set of extraction rules, so the parasitics of a level are the same at SS, TT
+  and FF.
+- The kit's technology LEF has no antenna rules, so the abstracts carry no antenna values and
+  the antenna check did not apply (run 14).
+
+Open items as of run 16
+-----------------------
+
+- Run 16 has had only the parasitics and slack checks of the sign-off at each level. The rest
+  of the sign-off, among them power, static drop, DRC, LVS and gate-level simulation, the
+  project's floorplan, scan shift, reset and latency checks, and the hand-off views of this
+  layout are left to the closing run (run 17).
+- The project's pending list holds one item, flat hold at FF from run 14 (-9.1 ps on the
+  ingress data inputs). Run 16's flat timing passes hold at FF by +3.3 ps in both modes, but
+  without the full sign-off.
+- Partition port budgets against flat timing still shows run 14's figures and is to be
+  regenerated from run 16's flat timing.
+- The clock arrivals on the flow's extraction and on the sign-off's differ by up to 33 ps on
+  the top's ``clk`` registers (see Two extractions). We have not traced the difference, nor
+  measured what it moves in the timing views.
+- Run 14 checked DRC at the top on 392 of its 1,960 windows. A second draw of windows has not been run.
+- The hand-off leaves some comparisons undone: the GDS is not compared with the final DEF shape
+  by shape, the views have been read back by the same timer only and not compared with flat
+  timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,
+  section What is not checked).
