@@ -122,5 +122,5 @@ The flat run reads the sign-off's extraction and takes the late arrival, while t
 check reads the flow's extraction and takes the middle of the early and late arrivals. Both
 are within the limit. We did not reconcile them further.
 
-``doc/budgets.rst`` was written again from this run's flat summaries. No port group misses,
+The budget table (Partition port budgets against flat timing) was written again from this run's flat summaries. No port group misses,
 so the budget revision has nothing to move yet.
