@@ -7,16 +7,14 @@ Froghopper-TSR is the transport stream router of a cable edge-QAM chip, hardened
 east of a strip of top logic on the west. Ingress, the register interface, resets and test
 enter on the west edge, and each group's egress leaves on the east edge level with the group.
 
-The figures come from two runs:
+The figures come from two runs of the same layout:
 
-- Run 16 (Vias in the extraction, the budget revision and the top's repair buffers) is the
-  current layout. It was built at 8 and at 6 threads, which gave identical stage reports. On
-  it we have the clock tree check (``make clock-check``), the log of the top's ECO stage, flat
-  timing (``make flat-timing``), and the sign-off of each level with only its parasitics and
-  slack checks.
-- Run 14 (Static drop and gate-level simulation at the top) is the last full ``make signoff``.
-  Its static drop and power stand in for run 16's, which have not been measured. The closing
-  run (run 17) will replace them.
+- Run 17 (Closing sign-off) is the ``make signoff`` of release 1.0 from a clean clone. It gave
+  SIGNOFF PASS at both levels and passed every own check, and its power and static drop are
+  quoted here.
+- Run 16 (Vias in the extraction, the budget revision and the top's repair buffers) built the
+  same layout first. Its clock tree check, ECO log, flat timing and sign-off slack are quoted
+  where they are named; run 17 repeated them with the same figures.
 
 Outline and pins
 ----------------
@@ -350,7 +348,7 @@ and 2.5% at the top. The two add, since the partition's pins sit at the top grid
 voltage. The figures count from the bump points, so drop in the package and the bumps is not
 in them.
 
-.. list-table:: Run 14, not yet measured on run 16's layout
+.. list-table:: Run 17
    :header-rows: 1
 
    * - level
@@ -360,22 +358,22 @@ in them.
      - power
    * - ``service_group``
      - 0.5%
-     - 0.37%
-     - 0.37%
-     - 41.6 mW for one group
+     - 0.34%
+     - 0.34%
+     - 41.4 mW for one group
    * - ``froghopper_tsr``
      - 2.5%
-     - 1.88%
-     - 2.36%
-     - 341.3 mW, the eight groups included at 41.6 mW each
+     - 1.87%
+     - 2.35%
+     - 339.2 mW, the eight groups included at 41.4 mW each
    * - both, added
      - 3%
-     - 2.25% at most
-     - 2.73% at most
+     - 2.21% at most
+     - 2.69% at most
      -
 
-Run 14 records one drop figure for the partition, which we take for both rails. At the top
-``VSS``, with four fewer bumps, is the tighter rail.
+The partition's sign-off reports one drop figure for both rails, which we take for each. At the
+top ``VSS``, with fewer bumps, is the tighter rail.
 
 Scan and test
 -------------
@@ -604,7 +602,7 @@ Timing results
 
 The worst flat hold path lies inside every group, from ``u_banks.write_data_q[63]`` into the
 SRAM of bank 3, and carries the macro's 10% derate. The partition's own worst hold at FF
-(+2.1 ps) is a scan path from ``scan_in[0]``.
+(+2.1 ps, run 17) is a scan path from ``scan_in[0]``, and the SRAM path has +3.4 ps there.
 
 What rests on estimates
 -----------------------
@@ -613,29 +611,25 @@ What rests on estimates
   constraints derate the macros by 10% in place of 5%. Every path through a macro is an
   estimate, the worst flat hold path among them.
 - Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
-  ``fakeram_256x128``, so 18 mW of each group's 41.6 mW (run 14) is assumed.
-- The static drop assumes the bump pattern under Bumps and comes from run 14's layout.
+  ``fakeram_256x128``, so 18 mW of each group's 41.4 mW (run 17) is assumed.
+- The static drop assumes the bump pattern under Bumps.
 - The kit has one set of extraction rules, so the parasitics of a level are the same at SS, TT
   and FF.
 - The kit's technology LEF has no antenna rules, so the abstracts carry no antenna values and
-  the antenna check did not apply (run 14).
+  the antenna check did not apply (run 17).
 
-Open items as of run 16
+Open items as of run 17
 -----------------------
 
-- Run 16 has had only the parasitics and slack checks of the sign-off at each level. The rest
-  of the sign-off, among them power, static drop, DRC, LVS and gate-level simulation, the
-  project's floorplan, scan shift, reset and latency checks, and the hand-off views of this
-  layout are left to the closing run (run 17).
-- The project's pending list holds one item, flat hold at FF from run 14 (-9.1 ps on the
-  ingress data inputs). Run 16's flat timing passes hold at FF by +3.3 ps in both modes, but
-  without the full sign-off.
-- Partition port budgets against flat timing still shows run 14's figures and is to be
-  regenerated from run 16's flat timing.
+- The project's pending list is empty: run 17 passed the sign-off of both levels and every own
+  check.
 - The clock arrivals on the flow's extraction and on the sign-off's differ by up to 33 ps on
-  the top's ``clk`` registers (see Two extractions). We have not traced the difference, nor
-  measured what it moves in the timing views.
-- Run 14 checked DRC at the top on 392 of its 1,960 windows. A second draw of windows has not been run.
+  the top's ``clk`` registers at SS (see Two extractions). We have not found the cause, nor
+  measured what it moves in the timing views, which are written on the flow's extraction.
+- Hold at FF in the partition is thin: +2.1 ps from ``scan_in[0]`` and +3.4 ps into the SRAM
+  of bank 3 (run 17).
+- DRC ran on the sign-off's draw of windows only: 392 of the top's 1,960 and 44 of the
+  partition's 216 (run 17).
 - The hand-off leaves some comparisons undone: the GDS is not compared with the final DEF shape
   by shape, the views have been read back by the same timer only and not compared with flat
   timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,

@@ -9,30 +9,47 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is not signed off.** `make signoff` from a clean checkout (run 14, commit
-f7e0eaf) gives SIGNOFF PASS at both levels, but one of the project's own checks fails: flat
-timing across both levels misses hold at FF by 9.1 ps on the ingress data inputs, which the
-top's own sign-off passes. That item, with its figure, is in `signoff/pending`.
+**The design is signed off.** `make signoff` from a clean clone of commit 49bee67 (run 17)
+gave SIGNOFF PASS at both levels, and every one of the project's own checks passed, flat timing
+across both levels at SS and FF in both modes included. `signoff/pending` is empty. The figures
+below come from that run. The release note (Froghopper-TSR release 1.0) lists what is thin or
+estimated.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bus cycles per packet, both links saturated | at most 12 | 12.0 | 14, f7e0eaf (sign-off bench) |
-| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 14, f7e0eaf (`make latency-check`) |
-| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 14, f7e0eaf |
-| partition cells as placed (`CHANNELS` = 24) | about 23,000 | 21,269 | 07, be317d3 |
-| partition setup / hold slack, routed | not negative | +30.5 ps (SS) / +9.2 ps (FF) | 14, f7e0eaf |
-| top setup / hold slack, routed | not negative | +8.7 ps (SS) / +8.3 ps (FF) | 14, f7e0eaf |
-| flat setup / hold across both levels | not negative | +21.1 ps (SS) / **-9.1 ps (FF)** | 14, f7e0eaf |
-| SLVT share per level | at most 25% | partition 10.2%, top 11.4% | 14, f7e0eaf |
-| channels between partitions | at most 10 um | 5.93 to 5.98 um | 14, f7e0eaf (`make checks-top`) |
-| static IR drop | 0.5% partition, 2.5% top | 0.37% partition; top 1.88% VDD, 2.36% VSS | 14, f7e0eaf |
-| clock tree: group offsets, bridge skew | within 48.8 ps | -14.1 ps at most; -16.2 and -30.5 ps | 14, f7e0eaf (`make clock-check`) |
-| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 14, f7e0eaf |
-| line and branch coverage | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | 14, f7e0eaf |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 30 and 20 | 14, f7e0eaf |
-| gate-level simulation | every test, every start | all 24 items at each level | 14, f7e0eaf |
+| bus cycles per packet, both links saturated | at most 12 | 12.0 | 17, 49bee67 (sign-off bench) |
+| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 17, 49bee67 (`make latency-check`) |
+| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 17, 49bee67 |
+| partition cells, final (`CHANNELS` = 24) | about 23,000 | 25,204, of them 3,723 hold buffers | 17, 49bee67 |
+| top cells, final | about 10,600 | 14,422, of them 3,180 hold buffers | 17, 49bee67 |
+| partition setup / hold slack, sign-off | not negative | +25.6 ps (SS) / +2.1 ps (FF) | 17, 49bee67 |
+| top setup / hold slack, sign-off | not negative | +31.4 ps (SS) / +9.0 ps (FF) | 17, 49bee67 |
+| flat setup / hold across both levels, both modes | not negative | +27.3 ps (SS) / +3.3 ps (FF), +22.9 ps (SS) | 17, 49bee67 (`make flat-timing`) |
+| SLVT share per level | at most 25% | partition 12.4% as placed, top 3.0% | 17, 49bee67 |
+| channels between partitions | at most 10 um | 5.93 to 5.98 um | 17, 49bee67 (`make checks-top`) |
+| static IR drop per rail, both levels added | at most 3% (0.5% partition, 2.5% top) | VDD 0.34% + 1.87% = 2.21%, VSS 0.34% + 2.35% = 2.69% | 17, 49bee67 |
+| clock tree: groups and bridge against the top's registers | within 48.8 ps | groups +5.0 to +16.3 ps (SS), -2.4 to +14.5 ps (FF); bridge +9.8 and -11.2 ps | 17, 49bee67 (`make clock-check`) |
+| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 17, 49bee67 |
+| line and branch coverage | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | 17, 49bee67 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 20 | 17, 49bee67 |
+| gate-level simulation | every test, every start | all 24 items at each level | 17, 49bee67 |
+| outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 17, 49bee67 |
+
+Power with the assumed macro power is 41.4 mW per group and 339.2 mW for the top with its eight
+groups (run 17). Paths through the SRAMs rest on typical-only views with a 10% derate, so their
+slack, and the power and drop figures, are estimates.
+
+## Hand-off
+
+`make handoff` writes the views of both levels and reads each one back: abstracts (LEF), timing
+views at SS, TT and FF (Liberty), the final netlist with and without fill and taps, the
+sign-off's SPEF of each corner and the SDC of each mode, with the merged GDS of each level.
+`build/handoff/manifest.txt` lists them with sizes and checksums. The views, their files and
+targets are listed in Hand-off to chip integration; the chip team's notes are in
+Froghopper-TSR integration notes, and the partition's budgets before and after the one revision
+in Partition port budgets against flat timing.
 
 ## Layout of the repository
 
@@ -46,7 +63,7 @@ top's own sign-off passes. That item, with its figure, is in `signoff/pending`.
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
 | `signoff/` | sign-off configuration per level, the specification's limits, open items |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, budget table, integration notes, hand-off manifest, release note |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -59,21 +76,29 @@ which is the project's sign-off.
   mutant checks at both levels, the partition's flow through placement with its equivalence
   proof and floorplan checks, the top's synthesis, and the early sign-off of both levels. It
   passed 7 of 7 steps in 17 minutes in a fresh clone of commit d70569e with an empty HOME,
-  within the 20 minutes that CI aims at.
+  before the bench's `enqueue_count` test was added; that test adds an estimated 1 to 1.5
+  minutes, not yet measured in CI.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS;
   `make place-LEVEL` stops at placement.
 - `make own-checks` runs the project's own checks on the final layouts: floorplan, scan and
   SLVT share of each level (`checks`, `checks-top`), scan shift and four-state reset of the
   final netlists and the header latency (`final-sim-checks`), clock tree insertion and skew
-  (`clock-check`), and flat timing with the budget table (`flat-timing`, `doc/budgets.rst`).
+  (`clock-check`), and flat timing with the budget table (`flat-timing`, and `make budget-table` for the table).
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
-  checks. Its misses are the next work.
+  checks. Its misses are the next work. It took 117 minutes in run 17.
+- `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
+  read-back failing on a bad input.
 
 Build results go to `build/`, which is not committed.
 
 ## Status
 
-The RTL is frozen at commit cebba87 (`doc/plan.rst`, RTL freeze); later RTL changes need
-a reason from a report, a review finding or a failing test. Open items stand in
-`signoff/pending`, and `runs/` holds the run table (`runs/runs.csv`) and a record of each run
-that decided something.
+The RTL is frozen at commit cebba87 (Froghopper-TSR plan, section RTL freeze), with one later
+change listed there. Closed in release 1.0: flat hold at FF (run 14, -9.1 ps), the one budget
+revision of the partition (run 16), the top's unneeded repair buffers (run 16) and the mutant on
+`ENQUEUED` (run 17). Open, with figures in the release note: the difference between the flow's
+and the sign-off's extraction of clock nets, the thin hold in the partition (+2.1 ps from `scan_in[0]`, +3.4 ps on the SRAM write data), the
+bench's 53 s against the sign-off's 40 s aim, two surviving mutants at the top, and DRC run on
+the sign-off's draw of windows only. `signoff/pending` holds any miss, and `runs/` holds the run
+table (`runs/runs.csv`) and a record of each run that decided something. The tools, their
+versions and the step each runs are in `tools/README.rst`.
