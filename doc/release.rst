@@ -4,8 +4,10 @@ Froghopper-TSR release 1.0
 Release 1.0 is the transport stream router hardened in ASAP7 at 1.024 GHz: the top level
 ``froghopper_tsr`` and the partition ``service_group``, placed eight times, with 48 SRAM macros.
 It is signed off by one ``make signoff`` from a clean clone (run 17, commit 49bee67), which gave
-SIGNOFF PASS at both levels with every own check passing. The release commit adds documents only
-to that commit, and carries the tag ``v1.0``.
+SIGNOFF PASS at both levels with every own check passing. The release commit, 073bbde, adds documents only
+to that commit and carries the tag ``v1.0``. ``make signoff`` and ``make handoff`` from a clean
+clone of 073bbde (run 18) gave the same verdicts and figures, and the sign-off there also
+compared the locked limits and run 17's recorded figures.
 
 Contents
 --------
@@ -81,4 +83,4 @@ Open items
   half of an event counter, which moves only after 65,536 events.
 - DRC ran on the windows that the sign-off drew (392 of the top's 1,960, 44 of the partition's
   216). No other draw was run.
-- The lock was not compared in run 17, whose clone lay outside the project's usual place.
+- ``.ci/run`` has not been timed with the longer bench; the estimate is 18 to 18.5 minutes.

@@ -63,3 +63,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 17_signoff service_group,service_group,sign-off,25.6,,2.1,,0,4125.4
 17_signoff froghopper_tsr,froghopper_tsr,sign-off,31.4,,9.0,,0,1969.0
 17_signoff flat,froghopper_tsr flat,final,27.3,0.0,3.3,,,
+18_release service_group,service_group,sign-off,25.6,,2.1,,0,4125.4
+18_release froghopper_tsr,froghopper_tsr,sign-off,31.4,,9.0,,0,1969.0
+18_release flat,froghopper_tsr flat,final,27.3,0.0,3.3,,,

@@ -11,7 +11,9 @@ each.
 
 **The design is signed off.** `make signoff` from a clean clone of commit 49bee67 (run 17)
 gave SIGNOFF PASS at both levels, and every one of the project's own checks passed, flat timing
-across both levels at SS and FF in both modes included. `signoff/pending` is empty. The figures
+across both levels at SS and FF in both modes included. `signoff/pending` is empty. Release
+1.0 is commit 073bbde (tag `v1.0`), and `make signoff` with `make handoff` from a clean clone
+of it (run 18) gave the same results. The figures
 below come from that run. The release note (Froghopper-TSR release 1.0) lists what is thin or
 estimated.
 
