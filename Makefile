@@ -145,7 +145,7 @@ global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds
 
-$(1)_ROUTE_FILES := $$($(1)_FLOW_FILES) $(call content,flow/lib/clocked.tcl $(wildcard flow/$(1)/clocked.tcl)) \
+$(1)_ROUTE_FILES := $$($(1)_FLOW_FILES) $(call content,flow/lib/clocked.tcl flow/lib/extract.tcl $(wildcard flow/$(1)/clocked.tcl)) \
     $$(call built,$$($(1)_CORNER_VIEWS))
 
 $(BUILD)/$(1)/4_cts.odb: $(call built,$(BUILD)/$(1)/3_place.odb) $(call content,flow/$(1)/cts.tcl) $$($(1)_ROUTE_FILES)

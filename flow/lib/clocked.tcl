@@ -36,18 +36,19 @@ proc load_clocked_stage {name} {
     set_layers
 }
 
-# The kit has one set of extraction rules, so both corners read the same file. The kit's via
-# resistances are given in kohm, and set_layer_rc leaves them unscaled on the cut layers, where
-# extraction reads ohms. Every via was then extracted as a short, and clock leaves came out up
-# to 30 ps faster than in the sign-off's extraction, which takes the same vias in ohms.
+# The routed layout is extracted by OpenROAD's own extractor in a session of its own, as the
+# sign-off extracts it. The router's extractor leaves out the coupling to wires two layers
+# away, which the kit's rules hold, and read the top's clock trunks on M7 over the M5 wiring
+# of the west strip about 14% light, so that its clk registers came out 33 ps early at SS
+# (run 19). Both corners read the same file, since the kit has one set of rules.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
 proc time_extracted {name} {
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0 && [$layer getResistance] < 1} {
-            $layer setResistance [expr {[$layer getResistance] * 1000}]
-        }
-    }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::level_dir/$name.spef
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF_FILES) [block_views BLOCK_LEF_FILES]]
+    set ::env(EXTRACT_DEF) $::level_dir/$name.def
+    set ::env(EXTRACT_SPEF) $::level_dir/$name.spef
+    exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit $::extract_script \
+        > $::level_dir/logs/${name}_extract.log 2>@1
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::level_dir/$name.spef
     }
