@@ -191,17 +191,20 @@ $(BUILD)/froghopper_tsr/%.odb: export BLOCK_SLOW_LIB_FILES = $(BUILD)/service_gr
 $(BUILD)/froghopper_tsr/%.odb: export BLOCK_FAST_LIB_FILES = $(BUILD)/service_group/views/service_group_fast.lib
 
 # ECO
-# The top's routed database goes through a scripted ECO stage before fill (flow/froghopper_tsr/eco.tcl).
-service_group_ROUTED := 5_2_route
+# Each level's routed database goes through a scripted ECO stage before fill (flow/LEVEL/eco.tcl).
+service_group_ROUTED := 5_3_eco
 froghopper_tsr_ROUTED := 5_3_eco
-.PHONY: eco-froghopper_tsr
-eco-froghopper_tsr: $(BUILD)/froghopper_tsr/5_3_eco.odb
-$(BUILD)/froghopper_tsr/5_3_eco.odb: $(call built,$(BUILD)/froghopper_tsr/5_2_route.odb) \
-    $(call content,flow/froghopper_tsr/eco.tcl) $(froghopper_tsr_ROUTE_FILES)
-	$(call layout,froghopper_tsr,5_3_eco,flow/froghopper_tsr/eco.tcl)
+define eco_rules
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
+$(BUILD)/$(1)/5_3_eco.odb: $(call built,$(BUILD)/$(1)/5_2_route.odb) $(call content,flow/$(1)/eco.tcl) $$($(1)_ROUTE_FILES)
+	$$(call layout,$(1),5_3_eco,flow/$(1)/eco.tcl)
+endef
 
 $(eval $(call routing_rules,service_group))
 $(eval $(call routing_rules,froghopper_tsr))
+$(eval $(call eco_rules,service_group))
+$(eval $(call eco_rules,froghopper_tsr))
 
 # VIEWS
 # Each corner's timing view is written in a session that holds only that corner's Liberty, from

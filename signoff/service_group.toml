@@ -22,6 +22,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The registers that capture the bus and the ring are clocked 30 ps ahead of the registers'
+# mean at FF (about 45 to 65 ps at SS), so that their inputs' hold needs fewer buffers
+# (Froghopper-TSR plan, Clock schedule).
+[[timing.offset]]
+name = ["u_bus.*", "u_ring.in_q*"]
+reason = "bus and ring capture registers clocked ahead of the mean by plan, for input hold"
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"

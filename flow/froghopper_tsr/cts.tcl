@@ -5,10 +5,13 @@ set clock_wire_layer M5
 set max_clock_skew 30            ;# ps
 set setup_margin 10              ;# ps
 set hold_margin 10               ;# ps
-set group_hold_uncertainty 33    ;# ps
+set ingress_clock_offset 40      ;# ps at FF, ingress capture registers ahead of the mean
 set aclk_buffer BUFx4_ASAP7_75t_$::env(PRIMARY_TAG)
 set aclk_step 10                 ;# ps, half a chain buffer's delay at SS
 set max_aclk_chain 40
+set group_step 5                 ;# ps, on the mean of SS and FF
+set max_group_chain 6
+set group_delay_cells [lmap size {2 3 4 5 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $::env(PRIMARY_TAG) }]
 
 load_clocked_stage 3_place
 read_constraints $::env(SDC_FILE)
@@ -55,14 +58,51 @@ puts [format "aclk: %d buffers, mean arrival %.1f ps against %.1f ps of clk" $ch
     [mean_clock_arrival aclk slow] $clk_mean]
 report_clock_latency -digits 1
 
+# CLOCK SCHEDULE
+# The ingress registers run ahead of the mean by the offset that the plan derives
+# (Froghopper-TSR plan, Clocks), and the scan chains of each clock follow the finished tree.
+read_clocked_constraints
+estimate_parasitics -placement
+
+# GROUP CLOCK BALANCE
+# The tree builder balances the groups on the views' latest register, which the partition's
+# planned offsets leave 26 to 31 ps behind its mean (run 19). Early groups are brought within
+# the step on the builder's estimate by buffers after their leaf, so that hold repair sees the
+# planned clocks. Global routing and the ECO stage balance them again on their own wires.
+measure_top_mean $ingress_pins
+foreach group [lsort -dictionary [lmap inst [instances_of service_group] { $inst getName }]] {
+    set before [group_offsets $group]
+    set added [delay_group $group 0.0 $group_step $max_group_chain $group_delay_cells placement]
+    puts [format "clock: %s offset SS %.1f FF %.1f ps, %d buffers, now SS %.1f FF %.1f ps" $group \
+        {*}$before [llength $added] {*}[group_offsets $group]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# INGRESS AND SCAN
+set ingress [port_capture_registers $ingress_pins]
+advance_clock_pins $ingress CLK clk $ingress_clock_offset ingress_clock
+set by_clock {}
+foreach flop [instances_of $::env(SCAN_FLOP_PATTERN)] {
+    dict lappend by_clock [clock_port $flop] $flop
+}
+set aclk_chains [expr {int(ceil([llength [dict get $by_clock aclk]] / double($scan_chain_longest)))}]
+set clk_chains [expr {$top_scan_chains - $aclk_chains}]
+restitch_scan_chains [dict get $by_clock clk] clk $clk_chains $scan_in_format $scan_out_format $top_scan_first
+restitch_scan_chains [dict get $by_clock aclk] aclk $aclk_chains $scan_in_format $scan_out_format \
+    [expr {$top_scan_first + $clk_chains}]
+global_connect
+detailed_placement
+route_trunks_wide clk
+
 # PORT BUDGETS
 read_clocked_constraints
 estimate_parasitics -placement
+report_clock_offsets $ingress CLK clk ingress 0
 report_corners 4_1_tree
 
 # REPAIR
 repair_design
-guard_group_hold
 repair_both
 detailed_placement
 check_placement -verbose

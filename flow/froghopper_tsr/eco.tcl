@@ -9,6 +9,7 @@ source $here/clocked.tcl
 set clock_wire_layer M5
 set setup_target 20.0   ;# ps of setup slack at SS that each endpoint is brought up to
 set hold_keep 30.0      ;# ps of hold slack at FF that every path through a removed buffer keeps
+set eco_hold_margin 10.0 ;# ps of hold slack at FF that each endpoint is brought up to
 
 load_clocked_stage 5_2_route
 foreach corner $::env(CORNERS) {
@@ -76,87 +77,28 @@ proc remove_buffer {inst} {
 # (run 14). The groups hold most of the chip's registers, so their mean is the chip's mean
 # clock arrival, which the port budgets count from, and the ingress registers then sat late
 # against it. Buffers are chained after each group's leaf driver until the group lies within
-# 10 ps of the top's ingress registers, on the mean of SS and FF. Each buffer takes the size
-# that brings the group nearest at both corners.
+# 10 ps of the top's other clk registers, on the mean of SS and FF. Each buffer takes the size
+# that brings the group nearest at both corners. A late group is left as it is, and the clock
+# tree check holds it to its limit.
 set balance_cells [lmap size {2 3 4 5 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $::env(PRIMARY_TAG) }]
 set balance_step 10.0   ;# ps
-set max_balance_chain 4
+set max_balance_chain 6
 
-# The view's insertion is its max_clock_tree_path at the smallest slew, which the tree builder
-# also balances against (within 1 ps of the partition's mean register insertion).
-proc view_insertion {lib} {
-    set text [read [set file [open $lib]]]
-    close $file
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-        error "eco: no max_clock_tree_path in $lib"
-    }
-    return $value
-}
-
-# The rising arrival of a clock at a pin, midway between early and late.
-proc clock_arrival {pin corner {clock clk}} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "eco: no rising $clock arrival at [get_full_name $pin] at $corner"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-# A group's offset at each corner: its clock pin plus the view's insertion, less the ingress
-# registers' mean.
-proc group_offsets {group} {
-    set pin [get_pins $group/clk]
-    lmap corner {slow fast} {
-        expr {[clock_arrival $pin $corner] + $::insertion($corner) - $::ingress_mean($corner)}
-    }
-}
-
-proc balance_gap {offsets} {
-    expr {(abs([lindex $offsets 0]) + abs([lindex $offsets 1])) / 2}
-}
-
-set ingress_inputs [get_ports {ing0_* ing1_*} -filter "direction == input"]
-set ingress_cells [get_cells -of_objects [get_fanout -from $ingress_inputs -endpoints_only]]
-set ingress_pins [lmap cell $ingress_cells { get_pins [get_full_name $cell]/CLK }]
-foreach corner {slow fast} {
-    set insertion($corner) [view_insertion $::env(BLOCK_[string toupper $corner]_LIB_FILES)]
-    set ingress_mean($corner) [expr {[tcl::mathop::+ {*}[lmap pin $ingress_pins { clock_arrival $pin $corner }]] \
-        / [llength $ingress_pins]}]
-}
-puts [format "eco: %d ingress registers, mean clk arrival %.1f ps at SS and %.1f ps at FF" \
-    [llength $ingress_pins] $ingress_mean(slow) $ingress_mean(fast)]
-
+measure_top_mean {ing0_* ing1_*}
 global_route -start_incremental
 set balanced {}
 set balance_nets {}
 set groups [lsort -dictionary [lmap inst [instances_of service_group] { $inst getName }]]
 foreach group $groups {
     set before [group_offsets $group]
-    set pin [get_pins $group/clk]
-    set chain 0
-    while {[tcl::mathop::+ {*}[group_offsets $group]] / 2 < -$balance_step} {
-        if {$chain >= $max_balance_chain} {
-            error "eco: $group stays early after $chain buffers: [group_offsets $group] ps"
-        }
-        set net [[[block] findITerm $group/clk] getNet]
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set buffer [insert_buffer -buffer_cell [lindex $balance_cells 0] -load_pins $pin \
-            -buffer_name ${group}_clock_delay -net_name ${group}_clock_delay -location [list [um $x] [um $y]]]
-        set best {}
-        foreach cell $balance_cells {
-            replace_cell $buffer $cell
-            set gap [balance_gap [group_offsets $group]]
-            if {$best eq {} || $gap < [lindex $best 1]} {
-                set best [list $cell $gap]
-            }
-        }
-        replace_cell $buffer [lindex $best 0]
-        dict lappend balanced $group $buffer
+    set net [[[block] findITerm $group/clk] getNet]
+    set added [delay_group $group 0.0 $balance_step $max_balance_chain $balance_cells {}]
+    if {[llength $added]} {
+        dict set balanced $group $added
         lappend balance_nets $net
-        incr chain
     }
-    puts [format "eco: %s offset SS %.1f FF %.1f ps, %d buffers, now SS %.1f FF %.1f ps" $group {*}$before $chain \
-        {*}[group_offsets $group]]
+    puts [format "eco: %s offset SS %.1f FF %.1f ps, %d buffers, now SS %.1f FF %.1f ps" $group {*}$before \
+        [llength $added] {*}[group_offsets $group]]
 }
 
 # ACLK BALANCE
@@ -164,6 +106,10 @@ foreach group $groups {
 # came out 5 ps ahead of the ring master at SS and 20 ps at FF on this extraction, and 37 and
 # 46 ps in flat timing on the sign-off's (run 16). Buffers are chained at aclk's root in the
 # same way, against the ring master's registers.
+proc balance_gap {offsets} {
+    expr {(abs([lindex $offsets 0]) + abs([lindex $offsets 1])) / 2}
+}
+
 proc mean_arrival {pins corner clock} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner $clock }]] / [llength $pins]}
 }
@@ -294,6 +240,12 @@ if {[llength $nets] == 0} {
 save_stage 5_3_eco
 time_extracted 5_3_eco
 read_clocked_constraints
+report_corners 5_3_balanced
+
+# HOLD ON THE EXTRACTION
+# The routed groups' clocks and wires leave a few endpoints under the margin at FF, such as the
+# scan inputs of u_group_0, which came out 16 ps later than on global routing (run 19).
+repair_hold_on_extraction 5_3_eco $eco_hold_margin $reports
 report_corners 5_3_eco
 foreach group $groups {
     puts [format "eco: %s offset SS %.1f FF %.1f ps, extracted" $group {*}[group_offsets $group]]

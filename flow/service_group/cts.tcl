@@ -5,6 +5,8 @@ set clock_wire_layer M5
 set max_clock_skew 30           ;# ps
 set setup_margin 10              ;# ps
 set hold_margin 10               ;# ps, for the top's flat timing, which reads block hold 4 to 6 ps worse
+set macro_clock_offset 40        ;# ps at FF, ahead of the registers' mean
+set capture_clock_offset 30      ;# ps at FF, bus and ring capture registers
 
 load_clocked_stage 3_place
 read_constraints $::env(SDC_FILE)
@@ -17,18 +19,32 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 # The bound on skew keeps the port registers near the mean arrival that the port budgets count
-# from. The macros' clock pins stay where the tree puts them, since their arrival came out
-# within a few ps of the registers' mean at both corners, and need no move by hand.
+# from.
 set tree_buffers [lmap size {4 8 12 16f} { string cat BUFx$size _ASAP7_75t_ $::env(PRIMARY_TAG) }]
 set tree_options [list -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -apply_ndr none]
 flow_hook tree_options
 clock_tree_synthesis {*}$tree_options
 detailed_placement
+read_clocked_constraints
 estimate_parasitics -placement
+
+# CLOCK SCHEDULE
+# Macros and the registers that capture the bus and the ring run ahead of the mean, by the
+# offsets that the plan derives (Froghopper-TSR plan, Clocks), and the scan chains follow the
+# finished tree.
+set macros [instances_of fakeram*]
+advance_clock_pins $macros clk clk $macro_clock_offset macro_clock
+set capture [port_capture_registers {bus_* ring_in_flit*}]
+advance_clock_pins $capture CLK clk $capture_clock_offset capture_clock
+restitch_scan_chains [instances_of $::env(SCAN_FLOP_PATTERN)] clk $scan_chains $scan_in_format $scan_out_format
+global_connect
+detailed_placement
 
 # PORT BUDGETS
 read_clocked_constraints
 estimate_parasitics -placement
+report_clock_offsets $macros clk clk macros
+report_clock_offsets $capture CLK clk "bus and ring capture" 0
 report_corners 4_1_tree
 
 # REPAIR

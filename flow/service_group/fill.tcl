@@ -3,7 +3,7 @@ source $here/../lib/clocked.tcl
 
 set clock_wire_layer M5
 
-load_clocked_stage 5_2_route
+load_clocked_stage 5_3_eco
 
 # FILLERS
 # Plain fillers only, since decap cells added after routing can break spacing to the wires.

@@ -3,9 +3,11 @@ source $here/../lib/clocked.tcl
 
 set clock_wire_layer M5
 set setup_margin 10              ;# ps
-# Hold repair pads only the ends under this margin, which must cover the estimate's error
-# ahead of extraction: with vias extracted, hold at FF read up to 12 ps less than here (run 15).
-set hold_margin 15               ;# ps
+# Hold repair pads only the ends under this margin, which covers the estimate's error ahead of
+# extraction. Against the extraction of the routed layout, hold at FF on 2,041 ends under 20 ps
+# read 0.2 ps less here at the median, 3.6 ps at the 1st percentile and 10.5 ps at worst, on the
+# capture registers' paths (run 19). The ECO stage mends the few ends beyond the margin.
+set hold_margin 8                ;# ps
 
 load_clocked_stage 4_cts
 set reports $::level_dir/reports
