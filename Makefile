@@ -504,7 +504,7 @@ clock_expect = code=0; CLOCK_CASE=$(5) $(call clock_tree,$(4),slow,$(CLOCK_TEST_
 
 # The check must fail on the bad inputs kept in tests/cases, and stop without the partition's
 # result. The cases at the top take the partition's result of a clean session.
-CLOCK_CASES := group_delay bridge_delay unreached
+CLOCK_CASES := group_delay bridge_delay unreached macro_late
 test-clock-check:
 	rm -rf $(CLOCK_TEST_DIR)
 	mkdir -p $(addprefix $(CLOCK_TEST_DIR)/,$(CLOCK_CASES) no_partition)
@@ -514,8 +514,30 @@ test-clock-check:
 	$(call clock_expect,group_delay,1,FAIL froghopper_tsr slow u_group_3:,froghopper_tsr,tests/cases/clock_group_delay.tcl); \
 	$(call clock_expect,bridge_delay,1,FAIL froghopper_tsr slow bridge:,froghopper_tsr,tests/cases/clock_bridge_delay.tcl); \
 	$(call clock_expect,unreached,1,FAIL service_group slow every register clock pin,service_group,tests/cases/clock_unreached.tcl); \
+	$(call clock_expect,macro_late,1,FAIL service_group slow macro,service_group,tests/cases/clock_macro_late.tcl); \
 	$(call clock_expect,no_partition,2,CANNOT RUN clock tree check: CLOCK_PARTITION_RESULT: cannot read,froghopper_tsr,); \
 	exit $$failed
+
+# HOLD BUFFERS
+# Each level's hold buffers counted by the pin that their chain ends on, from the final netlists.
+# The report stops on a netlist that it cannot read or a buffer that drives nothing.
+HOLD_DIR := $(BUILD)/holdbuffers
+
+.PHONY: hold-buffers test-hold-buffers
+hold-buffers:
+	mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_buffers.py --netlist $(BUILD)/service_group/6_final.v --level partition \
+	    --list $(HOLD_DIR)/service_group.tsv | tee $(HOLD_DIR)/service_group.txt
+	python3 scripts/hold_buffers.py --netlist $(BUILD)/froghopper_tsr/6_final.v --level top \
+	    --block service_group=$(BUILD)/service_group/6_final.v \
+	    --list $(HOLD_DIR)/froghopper_tsr.tsv | tee $(HOLD_DIR)/froghopper_tsr.txt
+
+test-hold-buffers:
+	python3 scripts/hold_buffers.py --netlist tests/cases/hold_buffers_cases.v --level partition \
+	    | grep -E '^ +2  scan path, flop to SI$$'
+	code=0; python3 scripts/hold_buffers.py --netlist tests/cases/hold_buffers_dangling.v --level partition \
+	    > $(BUILD)/hold_buffers_dangling.log 2>&1 || code=$$?; \
+	grep -F "hold1 drives nothing" $(BUILD)/hold_buffers_dangling.log && [ $$code -ne 0 ]
 
 # SIGN-OFF
 # Rebuilds every level to GDS, signs off the partition before the top (the top's check
@@ -535,7 +557,7 @@ signoff:
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
-OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing
+OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing hold-buffers
 own-checks:
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \

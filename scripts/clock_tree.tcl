@@ -1,7 +1,8 @@
 # The clocking rules of the Froghopper-TSR plan (Clocking) are held to 5% of the clk period.
-# Every register clock pin is reached by a propagated clock. The top's tree reaches each
-# group's clk pin earlier than the top's own clk registers by the group's insertion delay. aclk
-# reaches the bridge when clk reaches the ring master.
+# Every register clock pin is reached by a propagated clock. The SRAMs' clock pins run ahead of
+# the partition's registers. The top's tree reaches each group's clk pin earlier than the top's
+# own clk registers by the group's insertion delay. aclk reaches the bridge when clk reaches
+# the ring master.
 set share 0.05
 
 set faults 0
@@ -168,8 +169,14 @@ if {[catch {
         } elseif {$name ne "" && $section eq "whole"} {
             incr listed
             set object [get_pins -quiet $name]
-            if {![llength $object]} { set object [get_ports -quiet $name] }
-            set net [get_nets -quiet -of_objects $object]
+            if {[llength $object]} {
+                set net [get_nets -quiet -of_objects $object]
+            } else {
+                # A port's net carries the port's name in the netlist.
+                set object [get_ports -quiet $name]
+                set net [get_nets -quiet $name]
+                if {[llength $object] && ![llength $net]} { error "no net named as port $name" }
+            }
             if {![llength $object] || ([llength $net] && $net ne "NULL"
                 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
                 lappend loaded $name
@@ -209,6 +216,7 @@ if {[catch {
                 dict set measured $name 1
                 if {$macro} {
                     dict lappend macro_insertion $clock $value
+                    dict set macro_pin_insertion $clock $name $value
                 } else {
                     dict lappend register_insertion $clock $value
                     dict set pin_insertion $clock $name $value
@@ -241,6 +249,16 @@ if {[catch {
     }
     verdict [expr {![llength $unreached]}] "$level $corner every register clock pin is reached by a propagated clock\
         ([llength $all_pins] pins, [llength $unreached] not reached[expr {[llength $unreached] ? ": [lrange $unreached 0 4]" : ""}])"
+
+    # MACROS
+    # The SRAMs' clock pins run ahead of the registers' mean by plan, by no more than the limit.
+    if {!$at_top && [info exists macro_pin_insertion] && [dict exists $macro_pin_insertion clk]} {
+        dict for {name value} [dict get $macro_pin_insertion clk] {
+            set ahead [expr {$mean_insertion(clk) - $value}]
+            verdict [expr {$ahead >= 0 && $ahead <= $limit}] "$level $corner macro $name: clk [figure $value] ps,\
+                [figure $ahead] ps ahead of the registers' mean [figure $mean_insertion(clk)] ps, allowed 0 to [figure $limit] ps"
+        }
+    }
 
     # GROUPS
     # A group's registers see clk at its pin's arrival plus the partition's own insertion.
@@ -286,6 +304,7 @@ if {[catch {
     }
 } message]} {
     puts "CANNOT RUN clock tree check: $message"
+    puts stderr $::errorInfo
     exit 2
 }
 
