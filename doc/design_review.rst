@@ -4,7 +4,8 @@ Froghopper-TSR design review
 The plan was read against the requirements before design work started, in passes that
 each worked concrete cases through one kind of fault: ordinary operation, limits and mode
 changes, and budgets. A second reading of the plan added cases 12 to 17, and a review of what had landed by run 14
-added cases 18 to 22. Each row gives the
+added cases 18 to 22. A review of the hold buffers of release 1.0 (run 18), traced from each
+buffer to the pin that its chain ends on, added cases 23 to 33. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -194,3 +195,90 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - low
      - The ``enqueue_count`` test links 4,100 packets per group, one channel each.
      - mutant check of run 17
+   * - 23
+     - The partition's scan chains are stitched by location before the clock tree exists, so
+       neighbours hang on different leaves, and hold repair at global route pads every link
+       under a 15 ps guard band. Scan links take 2,474 of the partition's 3,723 hold buffers.
+     - medium
+     - The chains are stitched again after the tree, in the order of a walk down it. Hold
+       repair at global route keeps 8 ps, which covers the estimate's error at the 1st
+       percentile, and an ECO stage mends the ends that the extraction puts under 9 ps.
+       54 buffers remain.
+     - run 19; scan shift simulation of the final netlists
+   * - 24
+     - The SRAMs' clock pins sit at the registers' mean, and their write data need 50 ps of
+       hold at FF: 528 hold buffers in each group.
+     - medium
+     - The macros' clock pins run 40 ps ahead by plan (6 to 18 ps reached at FF). 12 remain.
+     - run 19; macro lines of the clock tree check
+   * - 25
+     - ``bus_in`` and ``ring_in`` count from the mean with ``-min`` of 0 and 10 ps, and their
+       capture registers see them against their own late clock: 587 hold buffers.
+     - medium
+     - The capture registers run 30 ps ahead. 255 remain; the registers behind them now see
+       the offset as a short path (case 26).
+     - run 19; sign-off port skew with ``[[timing.offset]]``
+   * - 26
+     - Other partition paths, mostly ``eg_ready`` into the egress (``-min`` of -35 ps from the
+       one budget revision): 132 hold buffers.
+     - low
+     - None at the cause: the budget stays as revised, and the capture registers' followers
+       add theirs, so the class grows to 244.
+     - run 19
+   * - 27
+     - The top's ingress inputs count from the mean with ``-min`` 0 ps, the most that the
+       specification's limits allow, and the capture registers share only the clock root with
+       the reference: 1,138 hold buffers.
+     - medium
+     - The ingress capture registers run 40 ps ahead (about 30 ps reached at FF). 527 remain,
+       bound by the derate on unshared clock paths, and the merge registers behind them take
+       about 220 (case 31).
+     - run 19; flat timing at FF
+   * - 28
+     - The top's scan chains are stitched by location before the tree, and the tap sets' links
+       sit at 12 to 13 ps of hold on the tree's estimate, under the top's 15 ps guard band:
+       696 hold buffers.
+     - medium
+     - The chains are stitched again after the tree. 331 remain, most in the tap sets, since
+       the top keeps its 15 ps guard band to stay over run 17's +9.0 ps at FF.
+     - run 19; scan shift simulation of the final netlists
+   * - 29
+     - The groups' clocks are balanced against the views' latest register, which the
+       partition's planned offsets put 26 to 31 ps behind its mean, and the groups' egress
+       outputs are padded against a mean that the balance missed: 576 hold buffers.
+     - medium
+     - The top balances the groups against the partition's mean insertion at the tree, at
+       global route and in the ECO. 17 remain.
+     - run 19; clock tree check, flat timing
+   * - 30
+     - The AXI inputs count from ``aclk``'s mean with ``-min`` 0 ps, against capture registers
+       whose clock shares only the root of a 300 ps chain with the reference, and ``aclk``,
+       matched to ``clk`` at SS by a chain of cells, comes out 17 ps early at FF against the
+       ring master: 347 hold buffers into the bridge and the ring master.
+     - low
+     - None at the cause: a chain matched at FF cut this class to 170 but added 101 on the
+       groups' egress and 54 in the ECO (run 19), so it was not kept. 220 remain, about 160 on
+       the AXI inputs and 58 on the bridge's paths into the ring master.
+     - run 19; clock tree check (bridge)
+   * - 31
+     - Other top paths, most of them the merge registers behind the ingress registers and
+       ports ahead of their buffers: 423 hold buffers.
+     - low
+     - Ports ahead of their buffers fell from 219 to 56 with the group balance; the merge
+       registers now take about 220 behind the ingress offset.
+     - run 19
+   * - 32
+     - The flow's extraction reads the top's clk registers 33 ps earlier at SS than the
+       sign-off's, with clock trunks about 14% light, so every planned offset and the groups'
+       balance rest on a wrong figure.
+     - high
+     - Routed stages are extracted by OpenROAD's extractor, as the sign-off does, and the top's
+       trunks route at twice the width and spacing. Both levels' mean insertion now equals the
+       sign-off's within 1 ps.
+     - run 19; sign-off clock figures against the clock tree check
+   * - 33
+     - Hold repair in the top's ECO stage, without the option that keeps it to missed ends,
+       put 1,279 buffers where five ends were under its margin.
+     - medium
+     - The ECO stages place their own hold buffers, one at a time in front of the worst end.
+     - run 19

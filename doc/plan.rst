@@ -282,6 +282,86 @@ Clocking
   that path takes about 580 ps of the 977 ps period at SS. The centre taps see early data,
   so their hold is repaired there.
 
+Clock schedule
+~~~~~~~~~~~~~~
+
+A few groups of clock pins run ahead of the registers' mean on purpose, so that the hold of
+their inputs needs fewer buffers. Every offset is given at FF, where hold binds, and scales
+with the tree's delay at SS. Each is built after the tree by feeding the pins' leaf from a
+buffer further up the tree, found by query (``flow/lib/clocked.tcl``), so the offset that is
+reached is a whole number of tree stages and comes out below the figure aimed at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - aimed at FF
+     - reached at FF / SS (run 19)
+     - why
+   * - the six SRAMs' ``clk``
+     - 40 ps
+     - 6 to 18 / 22 to 38 ps
+     - write data and address need 50 ps of hold at every corner
+   * - the group's bus and ring capture registers
+     - 30 ps
+     - about 27 / up to 65 ps
+     - ``bus_in`` and ``ring_in`` hold against the group's mean
+   * - the top's ingress capture registers
+     - 40 ps
+     - 30 / about 50 ps
+     - ingress hold against the chip's mean
+
+- SRAM hold. The macros need 50 ps of hold at every corner. A register launching into a
+  macro at the mean gives about 28 ps of clock-to-output at FF, while the check asks for
+  50 ps, 8 ps of uncertainty and up to 16 ps of the 5% derate on unshared clock paths, about
+  74 ps in all. Running the macro 40 ps ahead leaves about 6 ps to pad where 46 ps were
+  padded before (528 buffers in run 17). The cost falls on setup into the macros (address and
+  write data at SS), which keep at least 145 ps, while the paths out of the macros (the
+  table read, compare and write-back, and the buffer read into the PCR adder) gain the same
+  time and keep at least 212 ps (run 19). The clock tree check holds each macro between 0 ps
+  and 5% of the period ahead of the mean.
+- Bus and ring capture. ``bus_in`` counts from the mean with ``-min`` 0 ps and ``ring_in``
+  with 10 ps (the earliest flat arrival less 10 ps, run 15). The capture register sees that
+  data against its own late clock with 8 ps of uncertainty and about 6 ps of library hold,
+  and against the derate on about 165 ps of clock that it shares with no reference, about
+  30 ps in all. The registers behind the capture registers then see the same 30 ps as a
+  short path, so part of the padding moves one stage on (``bus_in`` and ``ring_in`` 587 to
+  255 buffers, other paths 132 to 244, run 19).
+- Ingress. The specification's limits allow a ``-min`` of at most 0 ps on every top port, and
+  the ingress registers' clock shares only the root with the reference register. The
+  derate on about 300 ps of clock at FF gives up to 30 ps, with 8 ps of uncertainty and 6 ps
+  of hold, so the registers run 40 ps ahead.
+- Groups. The top balances each group's clock pin plus the partition's mean insertion
+  against the mean of its own ``clk`` registers other than the ingress ones, on the tree's
+  estimate, again after global routing, and on the routed extraction in the ECO stage. The
+  partition's insertion is measured behind a ``BUFx2``, the weakest cell that drives a
+  group's clock pin, when the views are written: 267.9 ps at SS and 163.0 ps at FF (run 19).
+  The ECO stage can only delay a group, so a group that routing makes late stays late, within
+  the 5% of the period that the clock tree check allows.
+- Scan. The chains are stitched again once the tree exists, in the order of a walk down the
+  tree, so that consecutive flops share a leaf and a link that crosses branches launches
+  late and captures early. Shift runs at 100 MHz, so the setup that this costs does not
+  matter.
+
+The sign-off's port skew check holds registers on port paths within 5% of the period of the
+mean. The capture registers are therefore listed under ``[[timing.offset]]`` in each level's
+sign-off configuration, with this reason.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold repair pads each end under a margin that covers the error of the estimate it works on.
+The clock tree stage keeps 10 ps on the placement estimate. At global route the partition keeps
+8 ps and the top 15 ps: against the final extraction, hold at FF on the ends under 20 ps read
+0.2 ps less at the median in the partition, 3.6 ps at the 1st percentile and 10.5 ps at worst,
+and at the top 0.3, 5.6 and 15.6 ps (run 19). An ECO stage on each routed level then pads the
+few ends under 9 ps (partition) and 10 ps (top) on the extraction, one buffer at a time. The
+partition keeps its margin because flat timing has read hold inside a group up to 6 ps worse
+than the group alone.
+
+The partition's ``-min`` budgets stay those of the one revision (run 15). The top's are 0 ps,
+the most that the specification's limits allow.
+
 Timing margins
 ~~~~~~~~~~~~~~
 
@@ -388,7 +468,8 @@ Scan and test
 - Full scan with ``SDFHx*`` flops, which have no asynchronous reset, so every functional
   register resets synchronously. The reset synchronizers stay outside the chains.
 - Chains of at most 300 flops, never mixing ``clk`` and ``aclk``, each inside one group or
-  the top, stitched by location after global placement. Each group has 20 chains on its
+  the top, stitched by location after global placement and again after the clock tree, in
+  the order of the tree (Clock schedule). Each group has 20 chains on its
   west edge, and the top has 16 of its own, so ``scan_in`` and ``scan_out`` are 176 bits.
 - Clock gates carry ``scan_en`` on their test enable.
 

@@ -66,3 +66,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 18_release service_group,service_group,sign-off,25.6,,2.1,,0,4125.4
 18_release froghopper_tsr,froghopper_tsr,sign-off,31.4,,9.0,,0,1969.0
 18_release flat,froghopper_tsr flat,final,27.3,0.0,3.3,,,
+19_hold_buffers service_group,service_group,sign-off,21.4,0.0,8.7,,0,3900.0
+19_hold_buffers froghopper_tsr,froghopper_tsr,sign-off (slack and clocks),52.4,0.0,10.6,,,
+19_hold_buffers flat,froghopper_tsr flat,final,33.3,0.0,8.6,,,
