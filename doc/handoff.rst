@@ -28,77 +28,77 @@ the top's own flow reads, so there is one copy of each.
      - abstract
      - ``service_group/views/service_group.lef``
      - ``views-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - timing views at SS, TT and FF
      - ``service_group/views/service_group_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``views-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - merged GDS
      - ``service_group/6_final.gds``
      - ``final-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - netlist for timing
      - ``handoff/service_group/service_group.v``
      - ``handoff-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - physical netlist
      - ``handoff/service_group/service_group.physical.v``
      - ``handoff-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - parasitics at SS, TT and FF
      - ``handoff/service_group/service_group_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``handoff-service_group``
-     - run 17
+     - run 20
    * - ``service_group``
      - constraints, functional and shift mode
      - ``handoff/service_group/service_group.func.sdc``, ``.shift.sdc``
      - ``handoff-service_group``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - abstract
      - ``froghopper_tsr/views/froghopper_tsr.lef``
      - ``views-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - timing views at SS, TT and FF
      - ``froghopper_tsr/views/froghopper_tsr_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``views-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - merged GDS, with the routed groups
      - ``froghopper_tsr/6_final.gds``
      - ``final-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - netlist for timing
      - ``handoff/froghopper_tsr/froghopper_tsr.v``
      - ``handoff-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - physical netlist
      - ``handoff/froghopper_tsr/froghopper_tsr.physical.v``
      - ``handoff-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - parasitics at SS, TT and FF
      - ``handoff/froghopper_tsr/froghopper_tsr_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``handoff-froghopper_tsr``
-     - run 17
+     - run 20
    * - ``froghopper_tsr``
      - constraints, functional and shift mode
      - ``handoff/froghopper_tsr/froghopper_tsr.func.sdc``, ``.shift.sdc``
      - ``handoff-froghopper_tsr``
-     - run 17
+     - run 20
    * - both
      - sizes, checksums and read-back results
      - ``handoff/manifest.txt``
      - ``handoff``
-     - run 17
+     - run 20
 
 The corners are those of the kit's cell libraries. The fakeram views are typical only, so each
 corner reads the same file, and the constraints derate the macros by 10% in place of 5%.
@@ -147,9 +147,9 @@ level's own clock tree. The top's view of a corner is written with the groups' v
 corner.
 
 The views are timed on the flow's final extraction (``LEVEL/6_final.spef``), while the SPEF
-handed off is the sign-off's. Both use the kit's one set of rules and the kit's via resistances,
-but the flow extracts the routed database before fill and the sign-off the final one. We have
-not measured what the difference moves in the views.
+handed off is the sign-off's. Both come from OpenROAD's extractor with the kit's one set of
+rules and via resistances, on the final database with fill, and their mean clock arrival at the
+registers agrees to 0.1 ps at both levels (run 19).
 
 In the top's views, ``test_mode`` has no arc because the layout constraints hold it low, and the
 address and protection inputs that the bridge ignores have none either (``s_axi_awaddr[1:0]``,

@@ -7,14 +7,11 @@ Froghopper-TSR is the transport stream router of a cable edge-QAM chip, hardened
 east of a strip of top logic on the west. Ingress, the register interface, resets and test
 enter on the west edge, and each group's egress leaves on the east edge level with the group.
 
-The figures come from two runs of the same layout:
-
-- Run 17 (Closing sign-off) is the ``make signoff`` of release 1.0 from a clean clone. It gave
-  SIGNOFF PASS at both levels and passed every own check, and its power and static drop are
-  quoted here.
-- Run 16 (Vias in the extraction, the budget revision and the top's repair buffers) built the
-  same layout first. Its clock tree check, ECO log, flat timing and sign-off slack are quoted
-  where they are named; run 17 repeated them with the same figures.
+The figures come from release 1.1. Run 20 (Closing sign-off of release 1.1) is its
+``make signoff`` from a clean clone, which gave SIGNOFF PASS at both levels and passed every own
+check. Its sign-off, power, static drop, clock tree check, ECO log and flat timing are quoted
+here. The outline, the pins and the supply grid are those of run 16, which no later change
+moved.
 
 Outline and pins
 ----------------
@@ -158,7 +155,7 @@ the pins earlier than the chip's registers that exchange data with the block, by
 below, so that both sides see one edge. The port budgets assume this.
 
 .. list-table:: Insertion from the clock pin, midway between early and late arrival, in ps
-   (run 16, clock tree check on the flow's extraction)
+   (run 20, clock tree check)
    :header-rows: 1
 
    * - tree
@@ -167,109 +164,136 @@ below, so that both sides see one edge. The port budgets assume this.
      - FF, min / mean / max
    * - ``clk``, the top's own registers
      - 2,662
-     - 500.6 / 512.4 / 522.7
-     - 309.6 / 317.8 / 327.1
+     - 431.3 / 482.7 / 505.1
+     - 263.0 / 298.9 / 317.9
    * - ``clk``, each group (pin arrival plus the partition's mean)
      - 5,374 in each
-     - group means 517.4 to 528.7
-     - group means 315.3 to 332.3
+     - group means 491.6 to 512.1
+     - group means 301.6 to 328.5
    * - ``aclk``, the bridge
      - 173
-     - 527.9 / 529.6 / 531.4
-     - 301.3 / 306.2 / 308.2
+     - 491.1 / 493.8 / 495.1
+     - 281.0 / 286.8 / 289.6
    * - ``clk`` inside one partition, from its own pin
      - 5,374
-     - 258.1 / 265.1 / 271.3
-     - 154.5 / 160.6 / 168.0
+     - 202.9 / 267.9 / 291.6
+     - 125.9 / 163.0 / 185.1
+
+Some registers run ahead of their tree's mean by plan (Froghopper-TSR plan, section Clock
+schedule), which sets the minimum of each row: the 290 ingress capture registers at the top,
+about 30 ps ahead at FF, and in each group the bus and ring capture registers, about 27 ps
+ahead, and the six SRAMs' clock pins, 6 to 18 ps ahead. The sign-off lists these registers as
+clocked apart for pin timing. None of them takes a budget of its own: every budget still counts
+from the reference register (see Budget reference).
 
 Balance of the groups
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's tree reaches each group's clock pin earlier than the top's registers by the group's
 own insertion, so that the tap registers beside a group and the group's registers see one edge.
-This is done in two steps.
+Each group is measured as its pin's arrival plus the partition's mean insertion behind a
+``BUFx2`` (267.9 ps at SS and 163.0 ps at FF), which the views' sessions write, against the mean
+of the top's ``clk`` registers other than the ingress ones. The tree builder itself balances
+against the views' latest register. Delay buffers after a group's leaf then bring an early
+group to within 5 ps on the mean of SS and FF on the tree's estimate, again after global
+routing, and to within 10 ps on the routed extraction in the ECO stage. Nothing can make a late
+group earlier, so a group that routing makes late stays late. ``aclk`` gets a chain of buffers
+at its root until its mean arrival at SS reaches that of the ``clk`` registers, and the ECO
+stage balances it against ``clk`` at the ring master in the same way.
 
-- The tree builder balances each group's clock pin plus the insertion carried by the group's
-  timing view against the top's own registers, on wires estimated on M5. ``aclk`` then gets a
-  chain of buffers at its root until its mean arrival at SS reaches that of the ``clk``
-  registers.
-- The ECO stage, on the routed extraction, measures each group's pin plus the view's insertion
-  against the mean of the 290 ingress registers at SS and FF, and chains delay buffers after
-  the group's leaf driver until the mean of the two offsets is within 10 ps. It does the same
-  for ``aclk`` at the bridge against ``clk`` at the ring master.
-
-In run 16 the ingress registers' mean arrival was 516.0 ps at SS and 317.8 ps at FF. Every
-group was already within 10 ps, so no group took a buffer. ``aclk`` took one buffer at its root.
-The plan holds both offsets to 5% of the ``clk`` period, 48.8 ps, at SS and FF
-(Froghopper-TSR plan, section Clocking).
-
-.. list-table:: Offsets in ps, late positive (run 16)
+.. list-table:: Offsets in ps, late positive, SS / FF (run 20)
    :header-rows: 1
 
    * - clock pin
-     - ECO, against the ingress registers, SS / FF
-     - ECO buffers
-     - clock tree check, against the top's registers, SS / FF
+     - tree's estimate
+     - global routing, before / after
+     - buffers
+     - ECO, on the extraction
+     - clock tree check, against all the top's registers
    * - ``u_group_0``
-     - -1.5 / +12.7
+     - +34.5 / +32.1
+     - +4.6 / +16.7, unchanged
      - 0
-     - +10.7 / +11.1
+     - +24.7 / +26.6
+     - +29.4 / +29.6
    * - ``u_group_1``
-     - -1.6 / +10.4
+     - +27.4 / +21.4
+     - +0.6 / +8.5, unchanged
      - 0
-     - +10.6 / +8.9
+     - +12.0 / +11.5
+     - +16.6 / +14.5
    * - ``u_group_2``
-     - -6.5 / +3.4
-     - 0
-     - +5.6 / +1.8
-   * - ``u_group_3``
-     - -7.1 / +5.5
-     - 0
-     - +5.0 / +3.9
-   * - ``u_group_4``
-     - -3.1 / +1.9
-     - 0
-     - +9.1 / +0.3
-   * - ``u_group_5``
-     - -6.4 / -0.9
-     - 0
-     - +5.8 / -2.4
-   * - ``u_group_6``
-     - +2.1 / +11.8
-     - 0
-     - +14.2 / +10.2
-   * - ``u_group_7``
-     - +4.1 / +16.1
-     - 0
-     - +16.3 / +14.5
-   * - ``aclk`` at the bridge against ``clk`` at the ring master
-     - -5.2 / -20.0 before, +9.6 / -11.2 after
+     - +14.3 / +3.1
+     - -6.4 / -4.9, +8.4 / +3.6
      - 1
-     - +9.8 / -11.2
+     - +15.9 / +4.2
+     - +20.6 / +7.2
+   * - ``u_group_3``
+     - +20.5 / +9.1
+     - -1.5 / -0.2, unchanged
+     - 0
+     - +5.6 / -0.1
+     - +10.3 / +2.9
+   * - ``u_group_4``
+     - +6.4 / +3.1
+     - -16.0 / -7.6, +0.3 / +2.1
+     - 1
+     - +7.4 / +2.7
+     - +12.0 / +5.6
+   * - ``u_group_5``
+     - +2.1 / -0.3
+     - -19.8 / -10.4, -2.2 / -0.5
+     - 1
+     - +4.3 / -0.3
+     - +8.9 / +2.7
+   * - ``u_group_6``
+     - +14.3 / +9.0
+     - -10.4 / -3.7, +4.3 / +4.8
+     - 1
+     - +18.0 / +10.8
+     - +22.7 / +13.7
+   * - ``u_group_7``
+     - +28.8 / +21.9
+     - +1.7 / +7.0, unchanged
+     - 0
+     - +13.9 / +11.7
+     - +18.6 / +14.6
+   * - ``aclk`` at the bridge against ``clk`` at the ring master
+     -
+     -
+     - 0
+     - -0.1 / -17.6
+     - -0.2 / -17.6
+
+The clock tree check counts the ingress registers into the top's mean, which puts it 3 to 5 ps
+earlier than the ECO's. The plan holds each offset to 5% of the ``clk`` period, 48.8 ps,
+at SS and FF (Froghopper-TSR plan, section Clocking). ``u_group_0`` has the least room: its
+trunk is the longest, from the clock pin at mid-height to the north end, and routing made it
+about 20 ps later at SS against the top's registers than on global routing.
 
 Budget reference
 ~~~~~~~~~~~~~~~~
 
 Every port budget of a level counts from the clock arrival at one register, the one nearest the
 mean arrival over the level's own registers at that corner. At the top the groups are not among
-those registers. The sign-off of run 16 took ``u_spine.u_tap_4.fields[86]`` at SS and
-``u_spine.u_tap_3.fields[168]`` at FF for ``clk``, and ``u_bridge.request_addr[11]`` at SS and
-``u_bridge.request_addr[9]`` at FF for ``aclk``. The hand-off constraints name one register
-chosen at all corners at once, which can differ (Hand-off to chip integration, section
-Constraints). That register's clock arrives at about its tree's mean insertion after the edge
-at the clock pin. In the chip's terms, data for an input with a budget of 390 ps may reach the
-pin up to 390 ps after the edge reaches that register, and an output with a budget of 440 ps
-leaves the chip 440 ps before the next edge there.
+those registers. The sign-off of run 20 took ``u_spine.u_tap_2.fields[129]`` at SS and
+``u_spine.u_tap_3.fields[104]`` at FF for ``clk``, and ``u_bridge.request_data[29]`` at SS and
+``u_bridge.w_held`` at FF for ``aclk``. The hand-off constraints name one register chosen at all
+corners at once, which can differ (Hand-off to chip integration, section Constraints). That
+register's clock arrives at about its tree's mean insertion after the edge at the clock pin. In
+the chip's terms, data for an input with a budget of 390 ps may reach the pin up to 390 ps after
+the edge reaches that register, and an output with a budget of 440 ps leaves the chip 440 ps
+before the next edge there.
 
-Two extractions
-~~~~~~~~~~~~~~~
+Extraction
+~~~~~~~~~~
 
-The figures above come from the flow's extraction, which the timing views are also made from.
-The hand-off SPEF is the sign-off's extraction, which flat timing reads. In run 16 flat timing
-puts ``clk`` at the ring master at 553.0 ps (SS) and 345.2 ps (FF), 33.2 and 27.8 ps later than
-the clock tree check, and the groups' mean arrivals at FF at 322.1 to 350.5 ps against 315.3 to
-332.3 ps. ``aclk`` at the bridge agrees within 1.6 ps. The flow extracts before fill and the sign-off after it. We have
-not worked out how much of the difference that explains.
+The flow extracts each routed stage with OpenROAD's extractor, in a session of its own, with the
+same rules and via resistances as the sign-off. The figures above, the timing views and the
+hand-off SPEF therefore rest on one extraction. The mean ``clk`` arrival at the registers is
+the same in the flow and in the sign-off to 0.1 ps at both levels and corners (run 19). Up to
+release 1.0 the flow used the router's own extractor, which leaves out the coupling to wires
+two layers away and read the top's ``clk`` registers 33 ps early at SS.
 
 Resets
 ------
@@ -348,7 +372,7 @@ and 2.5% at the top. The two add, since the partition's pins sit at the top grid
 voltage. The figures count from the bump points, so drop in the package and the bumps is not
 in them.
 
-.. list-table:: Run 17
+.. list-table:: Run 20
    :header-rows: 1
 
    * - level
@@ -358,33 +382,36 @@ in them.
      - power
    * - ``service_group``
      - 0.5%
-     - 0.34%
-     - 0.34%
-     - 41.4 mW for one group
+     - 0.37%
+     - 0.25%
+     - 41.5 mW for one group
    * - ``froghopper_tsr``
      - 2.5%
      - 1.87%
-     - 2.35%
-     - 339.2 mW, the eight groups included at 41.4 mW each
+     - 2.36%
+     - 339.9 mW, the eight groups included at 41.5 mW each
    * - both, added
      - 3%
-     - 2.21% at most
-     - 2.69% at most
+     - 2.24% at most
+     - 2.61% at most
      -
 
-The partition's sign-off reports one drop figure for both rails, which we take for each. At the
-top ``VSS``, with fewer bumps, is the tighter rail.
+At the top ``VSS``, with fewer bumps, is the tighter rail. The partition's worst ``VDD`` drop
+lies at ``macro_clock_1``, one of the clock buffers that the clock schedule adds for the SRAMs,
+at the north edge.
 
 Scan and test
 -------------
 
 Every functional register is a scan flop (``SDFH*``), and the four flops of the two reset
 synchronizers stay outside the chains. Chains never mix ``clk`` and ``aclk`` and never cross
-from a group to the top. We traced every chain in run 16's final netlists from its ``scan_in``
-port through the flops' scan inputs to its ``scan_out`` port. At the top, each group's 20
-chains pass between the block's pins and the group's pins through buffers only.
+from a group to the top. The chains are stitched by location after placement and again after
+the clock tree, in the order of the tree, with the same ports and lengths. The scan shift
+simulation of run 20's final netlists shifts through every chain from its ``scan_in`` port to
+its ``scan_out`` port. At the top, each group's 20 chains pass between the block's pins and the
+group's pins through buffers only.
 
-.. list-table:: Scan chains (run 16)
+.. list-table:: Scan chains (run 20)
    :header-rows: 1
 
    * - ports
@@ -467,17 +494,17 @@ both modes. The shift mode keeps the functional budgets on the functional ports.
      -
      -
 
-In the top's sign-off of run 16 the worst setup path at SS runs from ``ing1_valid`` into
-``u_ingress_1.ready`` (+31.4 ps), so the ingress input budget has the least room. The worst
-output paths are ``eg3_data[28]`` for hold at FF (+47.4 ps) and ``scan_out[173]`` for setup at
-SS (+149.3 ps).
+In the top's sign-off of run 20 the worst setup path at SS runs from ``eg1_ready`` into
+``u_group_1`` (+52.4 ps), so the egress ready inputs have the least room. The worst hold path at
+FF runs from ``scan_in[174]`` into the first flop of a top chain (+10.6 ps), and the worst on a
+functional port from ``ing0_data[80]`` into its ingress register (+12.1 ps).
 
 The partition's budgets were revised once, from flat timing of run 15, and run 16 is the first
-layout closed against them. The rule and the table before and after the revision are in
-Partition port budgets against flat timing, section Revision. The flat slack below is the worst
-of any path through that port group's pins in the eight instances.
+layout closed against them. Release 1.1 keeps them. The rule and the table before and after the
+revision are in Partition port budgets against flat timing, section Revision. The flat slack
+below is the worst of any path through that port group's pins in the eight instances.
 
-.. list-table:: Partition (``service_group``) after the revision, with run 16's flat slack
+.. list-table:: Partition (``service_group``) after the revision, with run 20's flat slack
    :header-rows: 1
 
    * - port group
@@ -488,43 +515,43 @@ of any path through that port group's pins in the eight instances.
    * - ``bus_*`` except ``bus_ready``
      - in
      - 240 / 0
-     - +369.6
-     - +46.8
+     - +371.4
+     - +25.6
    * - ``bus_ready``
      - out
      - 520 / 15
-     - +605.1
-     - +25.4
+     - +379.0
+     - +38.6
    * - ``rst_n``
      - in
      - 210 / 10
-     - +156.7
-     - +65.4
+     - +171.5
+     - +49.3
    * - ``ring_in_flit``
      - in
      - 600 / 10
-     - +337.0
-     - +43.8
+     - +272.4
+     - +46.1
    * - ``ring_out_flit``
      - out
      - 420 / 15
-     - +401.6
-     - +43.8
+     - +320.2
+     - +46.1
    * - ``eg_*`` except ``eg_ready``
      - out
      - 780 / 15
-     - +213.2
-     - +26.3
+     - +219.2
+     - +8.6
    * - ``eg_ready``
      - in
      - 560 / -35
-     - +97.2
-     - +28.3
+     - +47.4
+     - +23.5
    * - ``scan_en``, mode ``func``
      - in
      - 400 / 70
-     - +113.6 (all scan ports)
-     - +19.6 (all scan ports)
+     - +107.8 (all scan ports)
+     - +17.1 (all scan ports)
    * - ``scan_in``, mode ``func``
      - in
      - 680 / -15
@@ -538,13 +565,13 @@ of any path through that port group's pins in the eight instances.
    * - ``scan_in``, ``scan_out``, mode ``shift``
      - in, out
      - 3,500 / 0
-     - +6,537.0 (all scan ports)
-     - +19.6 (all scan ports)
+     - +6,531.3 (all scan ports)
+     - +17.1 (all scan ports)
 
 Timing results
 --------------
 
-.. list-table:: Sign-off slack in ps, parasitics and slack checks only (run 16)
+.. list-table:: Sign-off slack in ps (run 20)
    :header-rows: 1
 
    * - level
@@ -554,19 +581,19 @@ Timing results
      - shift setup, SS
      - shift hold, FF
    * - ``service_group``
-     - +25.6
-     - +23.0
-     - +2.1
-     - +6,229.0
-     - +3.4
+     - +21.4
+     - +26.2
+     - +8.7
+     - +6,224.8
+     - +8.7
    * - ``froghopper_tsr``
-     - +31.4
-     - +23.8
-     - +9.0
-     - +6,521.7
-     - +9.0
+     - +52.4
+     - +36.4
+     - +10.6
+     - +6,536.3
+     - +10.6
 
-.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 16)
+.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 20)
    :header-rows: 1
 
    * - mode
@@ -577,32 +604,54 @@ Timing results
      - ``aclk`` at the bridge less ``clk`` at the ring master
    * - ``func``
      - SS
-     - +27.3
-     - +22.9
+     - +33.3
+     - +26.2
      - 0
-     - -22.8
+     - -0.1
    * - ``func``
      - FF
-     - +254.2
-     - +3.3
+     - +251.7
+     - +8.6
      - 0
-     - -37.4
+     - -17.6
    * - ``shift``
      - SS
-     - +6,514.7
-     - +22.9
+     - +6,531.3
+     - +26.2
      - 0
-     - -37.3
+     - -0.1
    * - ``shift``
      - FF
-     - +6,677.6
-     - +3.3
+     - +6,718.5
+     - +8.6
      - 0
-     - -46.0
+     - -17.6
 
-The worst flat hold path lies inside every group, from ``u_banks.write_data_q[63]`` into the
-SRAM of bank 3, and carries the macro's 10% derate. The partition's own worst hold at FF
-(+2.1 ps, run 17) is a scan path from ``scan_in[0]``, and the SRAM path has +3.4 ps there.
+The worst flat hold path at FF runs from ``u_group_3``'s egress register to ``eg3_valid``
+(+8.6 ps), and the worst inside a group is a scan link in ``u_manager`` (+9.1 ps). The
+partition's own worst hold at FF (+8.7 ps, run 20) runs from ``bus_valid`` into its capture
+register. The flat setup at SS is set inside every group, from a ring register into the pacer's
+token count (+33.3 ps).
+
+Crosstalk
+---------
+
+Nothing in the flow or the sign-off times crosstalk. The extraction carries each net's coupling
+capacitance, and the timer counts it as load, but no analysis changes a delay for a neighbour
+that switches the other way or checks a glitch. The top also turns off the router's noise
+repair at global route, which had buffered 4,608 nets for a noise rule that no limit asks for
+(run 14). It would matter most in two places:
+
+- The spine, whose 172 wires run side by side down the west strip on M5 and M7 for up to
+  420 um from the source register to the end taps, the longest parallel runs of the design.
+  A neighbour switching the other way slows a wire there, and one switching the same way
+  speeds it towards a hold miss at the centre taps.
+- The top's wires over the groups, on M7 above their M6 straps and routing, such as the egress
+  wires to the east strip and the ring's wires to the end strips.
+
+The top's clock trunks route at twice the width and spacing, which lowers their coupling. A
+chip team with a crosstalk-aware timer should run it on the hand-off SPEF, which holds the
+coupling capacitances.
 
 What rests on estimates
 -----------------------
@@ -611,25 +660,23 @@ What rests on estimates
   constraints derate the macros by 10% in place of 5%. Every path through a macro is an
   estimate, the worst flat hold path among them.
 - Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
-  ``fakeram_256x128``, so 18 mW of each group's 41.4 mW (run 17) is assumed.
+  ``fakeram_256x128``, so 18 mW of each group's 41.5 mW (run 20) is assumed.
 - The static drop assumes the bump pattern under Bumps.
 - The kit has one set of extraction rules, so the parasitics of a level are the same at SS, TT
   and FF.
 - The kit's technology LEF has no antenna rules, so the abstracts carry no antenna values and
-  the antenna check did not apply (run 17).
+  the antenna check did not apply (run 20).
 
-Open items as of run 17
+Open items as of run 20
 -----------------------
 
-- The project's pending list is empty: run 17 passed the sign-off of both levels and every own
+- The project's pending list is empty: run 20 passed the sign-off of both levels and every own
   check.
-- The clock arrivals on the flow's extraction and on the sign-off's differ by up to 33 ps on
-  the top's ``clk`` registers at SS (see Two extractions). We have not found the cause, nor
-  measured what it moves in the timing views, which are written on the flow's extraction.
-- Hold at FF in the partition is thin: +2.1 ps from ``scan_in[0]`` and +3.4 ps into the SRAM
-  of bank 3 (run 17).
+- Crosstalk is not timed (see Crosstalk).
+- ``u_group_0`` reaches its registers 29.4 ps after the top's registers at SS and 29.6 ps at
+  FF, against the 48.8 ps that the plan allows (see Balance of the groups).
 - DRC ran on the sign-off's draw of windows only: 392 of the top's 1,960 and 44 of the
-  partition's 216 (run 17).
+  partition's 216 (run 20).
 - The hand-off leaves some comparisons undone: the GDS is not compared with the final DEF shape
   by shape, the views have been read back by the same timer only and not compared with flat
   timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,

@@ -1,5 +1,135 @@
-Froghopper-TSR release 1.0
-==========================
+Froghopper-TSR release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's design with its hold buffers recovered at their causes. The RTL,
+the testbench and the port budgets are those of release 1.0, so nothing changes at the ports
+or in the function, and the flow places the hold buffers where it needs far fewer: 5,952 over
+the chip in place of 32,964. It is signed off by one ``make signoff`` from a clean clone of
+commit a6e3756 (run 20), which gave SIGNOFF PASS at both levels with every own check passing
+and the locked limits compared. The release commit adds the run's record and the documents to
+that commit and carries the tag ``v1.1``.
+
+What changed
+~~~~~~~~~~~~
+
+- Extraction. Every routed stage is extracted by OpenROAD's extractor, as the sign-off does.
+  The router's own extractor left out the coupling to wires two layers away and read the top's
+  ``clk`` registers 33 ps early at SS. The flow and the sign-off now agree on the mean clock
+  arrival to 0.1 ps at both levels, and the timing views are written on the same extraction as
+  the hand-off SPEF.
+- Clock schedule. In each group the six SRAMs' clock pins and the bus and ring capture
+  registers run ahead of the registers' mean, and at the top the ingress capture registers
+  do, so that their inputs' hold needs fewer buffers (Froghopper-TSR plan, section Clock
+  schedule). The sign-off configurations list them under ``[[timing.offset]]``.
+- Scan. The chains are stitched again after the clock tree, in the order of the tree, so that
+  consecutive flops share a leaf. Ports, chain count and lengths stay as they were.
+- Groups' clocks. The top balances each group against the partition's mean insertion, measured
+  when the views are written, at the tree, after global routing and in the ECO stage. Its clock
+  trunks route at twice the width and spacing.
+- Hold repair. The partition's guard band at global route is 8 ps in place of 15, from the
+  measured error of the estimate, and both levels have an ECO stage that mends the ends under
+  9 ps (partition) and 10 ps (top) at FF on the extraction.
+- Checks. ``make hold-buffers`` counts each level's hold buffers by class, and the clock tree
+  check holds each SRAM's clock pin between 0 ps and 5% of the period ahead of the mean.
+
+Results of run 20
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition, 1.0 (run 17)
+     - partition, 1.1 (run 20)
+     - top, 1.0 (run 17)
+     - top, 1.1 (run 20)
+   * - sign-off
+     - PASS, 27 checks
+     - PASS, 28 checks
+     - PASS, 28 checks
+     - PASS, 29 checks
+   * - setup at SS / hold at FF
+     - +25.6 / +2.1 ps
+     - +21.4 / +8.7 ps
+     - +31.4 / +9.0 ps
+     - +52.4 / +10.6 ps
+   * - hold buffers
+     - 3,723
+     - 565
+     - 3,180
+     - 1,432
+   * - cells, final
+     - 25,204
+     - 22,277
+     - 14,422
+     - 12,494
+   * - cell area
+     - 4,125.4 um2
+     - 3,900.0 um2
+     - 1,969.0 um2
+     - 1,818.4 um2
+   * - power (assumed macro power)
+     - 41.4 mW
+     - 41.5 mW
+     - 339.2 mW with eight groups
+     - 339.9 mW with eight groups
+   * - static drop, VDD / VSS
+     - 0.34% / 0.34%
+     - 0.37% / 0.25%
+     - 1.87% / 2.35%
+     - 1.87% / 2.36%
+   * - mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+
+Flat timing of both levels with all eight groups passed at SS and FF in both modes: setup +33.3
+ps at SS, hold +26.2 ps at SS and +8.6 ps at FF, against +27.3, +22.9 and +3.3 ps in release
+1.0. The static drop of the two levels adds to 2.24% on VDD and 2.61% on VSS against 3%. The
+scan shift simulation through all 176 chains, the four-state reset simulation of both levels,
+the header latency (8 cycles in every group), the floorplan, scan and SLVT checks of both
+levels and the clock tree check all passed. ``make handoff`` wrote and read back all 24 views.
+``.ci/run`` passed 7 of 7 steps in 12 minutes in a clean clone with an empty HOME (run 20).
+
+The chip's hold buffers by class, before and after, are in the run record of run 19 (Hold
+buffers at their causes). Power hardly moves, since the macros' assumed 35.4 mW make up 85% of
+each group's figure.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. These are left out, thin, estimated or unchecked:
+
+- Crosstalk is not timed. The top turns the router's noise repair off, and neither the flow
+  nor the sign-off changes a delay for a switching neighbour or checks a glitch. It would
+  matter most on the spine, whose 172 wires run side by side for up to 420 um down the west
+  strip, and on the top's wires over the groups (Froghopper-TSR integration notes, section
+  Crosstalk).
+- ``u_group_0`` reaches its registers 29.4 ps after the top's registers at SS and 29.6 ps at
+  FF, against 48.8 ps allowed. Its trunk is the longest, and the ECO stage can delay a group but not make
+  it earlier.
+- The hold buffers that remain have causes that this release did not remove: the ingress and
+  AXI inputs' ``-min`` of 0 ps, the most that the specification's limits allow, against a
+  reference register that shares only the clock root (527 and about 160 buffers); the
+  registers behind the capture registers, which see the planned offset as a short path (244
+  in each group, about 220 at the top); the top's 15 ps guard band, kept so that its hold at FF
+  stays over +9.0 ps (331 in the scan class, most on the tap sets' links); and ``aclk``, 17.6 ps early at FF against the ring
+  master (58).
+- Every figure that passes through an SRAM, and the power and drop figures, rest on the
+  fakeram's typical-only timing and the assumed 2 and 3.5 mW per macro.
+- DRC ran on the windows that the sign-off drew (392 of the top's 1,960, 44 of the partition's
+  216). No other draw was run.
+- One control mutant survives at the top, in the high half of an event counter
+  (``rtl/event_counter.sv``), which moves only after 65,536 events. Three mutants were set
+  aside by the sign-off's rule without proof.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the transport stream router hardened in ASAP7 at 1.024 GHz: the top level
 ``froghopper_tsr`` and the partition ``service_group``, placed eight times, with 48 SRAM macros.
@@ -10,7 +140,7 @@ clone of 073bbde (run 18) gave the same verdicts and figures, and the sign-off t
 compared the locked limits and run 17's recorded figures.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL (frozen at cebba87, with the one later change listed in the plan), the reference model
   and the top-level testbench with its thirteen tests.
@@ -27,7 +157,7 @@ Contents
   notes and the run records.
 
 Results of run 17
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +193,8 @@ on VDD and 2.69% on VSS against 3%. The scan shift simulation through all 176 ch
 four-state reset simulation of both levels, the header latency (8 cycles in every group), the
 floorplan, scan and SLVT checks of both levels and the clock tree check all passed.
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty. These are thin, estimated or unchecked:
 

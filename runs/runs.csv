@@ -69,3 +69,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 19_hold_buffers service_group,service_group,sign-off,21.4,0.0,8.7,,0,3900.0
 19_hold_buffers froghopper_tsr,froghopper_tsr,sign-off (slack and clocks),52.4,0.0,10.6,,,
 19_hold_buffers flat,froghopper_tsr flat,final,33.3,0.0,8.6,,,
+20_signoff service_group,service_group,sign-off,21.4,0.0,8.7,,0,3900.0
+20_signoff froghopper_tsr,froghopper_tsr,sign-off,52.4,0.0,10.6,,0,1818.4
+20_signoff flat,froghopper_tsr flat,final,33.3,0.0,8.6,,,

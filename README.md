@@ -9,38 +9,39 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is signed off.** `make signoff` from a clean clone of commit 49bee67 (run 17)
-gave SIGNOFF PASS at both levels, and every one of the project's own checks passed, flat timing
-across both levels at SS and FF in both modes included. `signoff/pending` is empty. Release
-1.0 is commit 073bbde (tag `v1.0`), and `make signoff` with `make handoff` from a clean clone
-of it (run 18) gave the same results. The figures
-below come from that run. The release note (Froghopper-TSR release 1.0) lists what is thin or
-estimated.
+**The design is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
+gave SIGNOFF PASS at both levels with the locked limits compared, and every one of the
+project's own checks passed, flat timing across both levels at SS and FF in both modes
+included. `signoff/pending` is empty. Release 1.1 (tag `v1.1`) adds the run's record and the
+documents to that commit. It keeps release 1.0's RTL, testbench and budgets and recovers its
+hold buffers at their causes: 5,952 over the chip in place of 32,964 (run 19). The figures
+below come from run 20. The release notes (Froghopper-TSR release notes) list what changed and
+what is thin, estimated or left out.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bus cycles per packet, both links saturated | at most 12 | 12.0 | 17, 49bee67 (sign-off bench) |
-| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 17, 49bee67 (`make latency-check`) |
-| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 17, 49bee67 |
-| partition cells, final (`CHANNELS` = 24) | about 23,000 | 25,204, of them 3,723 hold buffers | 17, 49bee67 |
-| top cells, final | about 10,600 | 14,422, of them 3,180 hold buffers | 17, 49bee67 |
-| partition setup / hold slack, sign-off | not negative | +25.6 ps (SS) / +2.1 ps (FF) | 17, 49bee67 |
-| top setup / hold slack, sign-off | not negative | +31.4 ps (SS) / +9.0 ps (FF) | 17, 49bee67 |
-| flat setup / hold across both levels, both modes | not negative | +27.3 ps (SS) / +3.3 ps (FF), +22.9 ps (SS) | 17, 49bee67 (`make flat-timing`) |
-| SLVT share per level | at most 25% | partition 12.4% as placed, top 3.0% | 17, 49bee67 |
-| channels between partitions | at most 10 um | 5.93 to 5.98 um | 17, 49bee67 (`make checks-top`) |
-| static IR drop per rail, both levels added | at most 3% (0.5% partition, 2.5% top) | VDD 0.34% + 1.87% = 2.21%, VSS 0.34% + 2.35% = 2.69% | 17, 49bee67 |
-| clock tree: groups and bridge against the top's registers | within 48.8 ps | groups +5.0 to +16.3 ps (SS), -2.4 to +14.5 ps (FF); bridge +9.8 and -11.2 ps | 17, 49bee67 (`make clock-check`) |
-| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 17, 49bee67 |
-| line and branch coverage | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | 17, 49bee67 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 20 | 17, 49bee67 |
-| gate-level simulation | every test, every start | all 24 items at each level | 17, 49bee67 |
-| outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 17, 49bee67 |
+| bus cycles per packet, both links saturated | at most 12 | 12.0 | 20, a6e3756 (sign-off bench) |
+| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 20, a6e3756 (`make latency-check`) |
+| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 20, a6e3756 |
+| partition cells, final (`CHANNELS` = 24) | about 23,000 | 22,277, of them 565 hold buffers | 20, a6e3756 |
+| top cells, final | about 10,600 | 12,494, of them 1,432 hold buffers | 20, a6e3756 |
+| partition setup / hold slack, sign-off | not negative | +21.4 ps (SS) / +8.7 ps (FF) | 20, a6e3756 |
+| top setup / hold slack, sign-off | not negative | +52.4 ps (SS) / +10.6 ps (FF) | 20, a6e3756 |
+| flat setup / hold across both levels, both modes | not negative | +33.3 ps (SS) / +8.6 ps (FF), +26.2 ps (SS) | 20, a6e3756 (`make flat-timing`) |
+| SLVT share per level | at most 25% | partition 12.4% as placed, top 3.6% | 20, a6e3756 |
+| channels between partitions | at most 10 um | 5.93 to 5.98 um | 20, a6e3756 (`make checks-top`) |
+| static IR drop per rail, both levels added | at most 3% (0.5% partition, 2.5% top) | VDD 0.37% + 1.87% = 2.24%, VSS 0.25% + 2.36% = 2.61% | 20, a6e3756 |
+| clock tree: groups and bridge against the top's registers | within 48.8 ps | groups +8.9 to +29.4 ps (SS), +2.7 to +29.6 ps (FF); bridge -0.2 and -17.6 ps | 20, a6e3756 (`make clock-check`) |
+| scan chains | at most 300 flops, one domain, one level | 20 chains of 268 or 269 flops in each group, 16 top chains of 171 to 178 | 20, a6e3756 |
+| line and branch coverage | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | 20, a6e3756 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 19, partition 30 and 20 | 20, a6e3756 |
+| gate-level simulation | every test, every start | all 24 items at each level | 20, a6e3756 |
+| outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 20, a6e3756 |
 
-Power with the assumed macro power is 41.4 mW per group and 339.2 mW for the top with its eight
-groups (run 17). Paths through the SRAMs rest on typical-only views with a 10% derate, so their
+Power with the assumed macro power is 41.5 mW per group and 339.9 mW for the top with its eight
+groups (run 20). Paths through the SRAMs rest on typical-only views with a 10% derate, so their
 slack, and the power and drop figures, are estimates.
 
 ## Hand-off
@@ -77,17 +78,19 @@ which is the project's sign-off.
 - `bash .ci/run` is the test command: the sign-off's lock, design, bench, coverage and
   mutant checks at both levels, the partition's flow through placement with its equivalence
   proof and floorplan checks, the top's synthesis, and the early sign-off of both levels. It
-  passed 7 of 7 steps in 17 minutes in a fresh clone of commit d70569e with an empty HOME,
-  before the bench's `enqueue_count` test was added; that test adds an estimated 1 to 1.5
-  minutes, not yet measured in CI.
-- `make final-service_group`, `make final-froghopper_tsr` build each level to GDS;
-  `make place-LEVEL` stops at placement.
+  passed 7 of 7 steps in 12 minutes (717 s) in a fresh clone of commit a6e3756 with an empty
+  HOME (run 20), against the 20 minutes aimed at.
+- `make final-service_group`, `make final-froghopper_tsr` build each level to GDS, through
+  each level's ECO stage on the routed database (`make eco-LEVEL`); `make place-LEVEL` stops
+  at placement.
 - `make own-checks` runs the project's own checks on the final layouts: floorplan, scan and
   SLVT share of each level (`checks`, `checks-top`), scan shift and four-state reset of the
-  final netlists and the header latency (`final-sim-checks`), clock tree insertion and skew
-  (`clock-check`), and flat timing with the budget table (`flat-timing`, and `make budget-table` for the table).
+  final netlists and the header latency (`final-sim-checks`), clock tree insertion, skew and
+  the SRAMs' clock offset (`clock-check`), flat timing with the budget table (`flat-timing`,
+  and `make budget-table` for the table), and the hold buffers of each level by class
+  (`hold-buffers`).
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
-  checks. Its misses are the next work. It took 117 minutes in run 17.
+  checks. Its misses are the next work. It took 61 minutes in run 20.
 - `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
   read-back failing on a bad input.
 
@@ -98,9 +101,12 @@ Build results go to `build/`, which is not committed.
 The RTL is frozen at commit cebba87 (Froghopper-TSR plan, section RTL freeze), with one later
 change listed there. Closed in release 1.0: flat hold at FF (run 14, -9.1 ps), the one budget
 revision of the partition (run 16), the top's unneeded repair buffers (run 16) and the mutant on
-`ENQUEUED` (run 17). Open, with figures in the release note: the difference between the flow's
-and the sign-off's extraction of clock nets, the thin hold in the partition (+2.1 ps from `scan_in[0]`, +3.4 ps on the SRAM write data), the
-bench's 53 s against the sign-off's 40 s aim, two surviving mutants at the top, and DRC run on
-the sign-off's draw of windows only. `signoff/pending` holds any miss, and `runs/` holds the run
+`ENQUEUED` (run 17). Closed in release 1.1: the difference between the flow's and the
+sign-off's extraction of clock nets, the thin hold in the partition (+2.1 ps, now +8.7 ps) and
+most of the hold buffers (run 19). Open, with figures and causes in the release notes: crosstalk,
+which nothing times (the top turns the router's noise repair off, and it would matter most on
+the spine and on the top's wires over the groups), `u_group_0`'s clock up to 29.6 ps late against
+48.8 ps allowed, the hold buffers whose causes remain, one surviving control mutant at the top,
+and DRC run on the sign-off's draw of windows only. `signoff/pending` holds any miss, and `runs/` holds the run
 table (`runs/runs.csv`) and a record of each run that decided something. The tools, their
 versions and the step each runs are in `tools/README.rst`.
