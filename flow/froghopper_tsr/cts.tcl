@@ -60,7 +60,8 @@ report_clock_latency -digits 1
 
 # CLOCK SCHEDULE
 # The ingress registers run ahead of the mean by the offset that the plan derives
-# (Froghopper-TSR plan, Clocks), and the scan chains of each clock follow the finished tree.
+# (Froghopper-TSR plan, Clock schedule), and the scan chains of each clock follow the finished
+# tree.
 read_clocked_constraints
 estimate_parasitics -placement
 

@@ -348,10 +348,9 @@ proc early_arrival {inst pin} {
 
 # CLOCK SCHEDULE
 # Clock pins are moved ahead of the registers' mean at FF by a planned offset (Froghopper-TSR
-# plan, Clocks). The tree is built with them on it. The pins of each leaf then get a copy of
-# the leaf's driver beside it, fed from the leaf's ancestor that is enough levels up for their
-# mean to arrive no later than the target. A macro's clock pin loads a leaf as much as fifty
-# registers do, so each macro has a leaf of its own. Pins behind a clock gate stay where they
+# plan, Clock schedule). The tree is built with them on it. The pins of each leaf then get a
+# copy of the leaf's driver beside it, fed from the leaf's ancestor that is enough levels up
+# for their mean to arrive no later than the target. Pins behind a clock gate stay where they
 # are. Needs the clocks propagated.
 proc advance_clock_pins {insts pin clock offset name} {
     set target [expr {[mean_clock_arrival $clock fast] - $offset}]

@@ -30,8 +30,8 @@ estimate_parasitics -placement
 
 # CLOCK SCHEDULE
 # Macros and the registers that capture the bus and the ring run ahead of the mean, by the
-# offsets that the plan derives (Froghopper-TSR plan, Clocks), and the scan chains follow the
-# finished tree.
+# offsets that the plan derives (Froghopper-TSR plan, Clock schedule), and the scan chains
+# follow the finished tree.
 set macros [instances_of fakeram*]
 advance_clock_pins $macros clk clk $macro_clock_offset macro_clock
 set capture [port_capture_registers {bus_* ring_in_flit*}]
