@@ -72,3 +72,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 20_signoff service_group,service_group,sign-off,21.4,0.0,8.7,,0,3900.0
 20_signoff froghopper_tsr,froghopper_tsr,sign-off,52.4,0.0,10.6,,0,1818.4
 20_signoff flat,froghopper_tsr flat,final,33.3,0.0,8.6,,,
+21_release service_group,service_group,sign-off,21.4,,8.7,,0,3900.0
+21_release froghopper_tsr,froghopper_tsr,sign-off,52.4,,10.6,,0,1818.4
+21_release flat,froghopper_tsr flat,final,33.3,0.0,8.6,,,
