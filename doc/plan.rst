@@ -301,7 +301,7 @@ reached is a whole number of tree stages and comes out below the figure aimed at
    * - the six SRAMs' ``clk``
      - 40 ps
      - 6 to 18 / 22 to 38 ps
-     - write data and address need 50 ps of hold at every corner
+     - the table's write data through short muxes against 50 ps of hold
    * - the group's bus and ring capture registers
      - 30 ps
      - about 27 / up to 65 ps
@@ -311,15 +311,28 @@ reached is a whole number of tree stages and comes out below the figure aimed at
      - 30 / about 50 ps
      - ingress hold against the chip's mean
 
-- SRAM hold. The macros need 50 ps of hold at every corner. A register launching into a
-  macro at the mean gives about 28 ps of clock-to-output at FF, while the check asks for
-  50 ps, 8 ps of uncertainty and up to 16 ps of the 5% derate on unshared clock paths, about
-  74 ps in all. Running the macro 40 ps ahead leaves about 6 ps to pad where 46 ps were
-  padded before (528 buffers in run 17). The cost falls on setup into the macros (address and
-  write data at SS), which keep at least 145 ps, while the paths out of the macros (the
-  table read, compare and write-back, and the buffer read into the PCR adder) gain the same
-  time and keep at least 212 ps (run 19). The clock tree check holds each macro between 0 ps
-  and 5% of the period ahead of the mean.
+- SRAM hold. The macros' views ask for 50 ps of hold on every input, flat over slew and the
+  same at every corner, since the views are typical only. The 10% derate on the macros falls
+  on their own arcs and does not enter this check. At FF a write-data bit brings the
+  clock-to-output of its scan flop, 30 to 47 ps, and the write mux (one gate for most bits)
+  with its wires, at least 13 ps and 35 ps at the median. The check asks for the 50 ps,
+  8 ps of uncertainty, and the macro's late clock less the register's early clock and the
+  reconvergence credit. The macros run 6 to 18 ps ahead of the mean, taken midway between
+  early and late, because the offset is a whole number of tree stages. The early and late
+  delays of the unshared clock, the 5% derate included, take 5 to 16 ps of that lead back.
+  The median write-data bit still sees its macro 17 ps ahead of its register, and the worst
+  (``u_ring.table_low[26]`` into the table's ``wd_in[26]``, launched behind the ring's clock
+  gate) sees it 0.6 ps ahead and keeps 9.1 ps unpadded on 39.3 ps of clock-to-output and
+  27.3 ps of mux and wire. Only 13 bits of the table's write data, whose muxes give 13 to
+  26 ps, came under the hold repair's margin, and 23 buffers pad them for both ways: 12 after
+  the mux, which run 19 counts as SRAM write data, and 11 before it, counted as other.
+  Address and enables pass one to four gates and keep at least 34 and 20 ps without a buffer
+  (run 23). Shifted back to the mean, as in run 17, the macros would leave about 90
+  write-data inputs of this layout under 8 ps and about 200 under 15 ps. The cost falls on setup into the
+  macros (address and write data at SS), which keep at least 145 ps, while the paths out of
+  the macros (the table read, compare and write-back, and the buffer read into the PCR adder)
+  gain the same time and keep at least 212 ps (run 19). The clock tree check holds each macro
+  between 0 ps and 5% of the period ahead of the mean.
 - Bus and ring capture. ``bus_in`` counts from the mean with ``-min`` 0 ps and ``ring_in``
   with 10 ps (the earliest flat arrival less 10 ps, run 15). The capture register sees that
   data against its own late clock with 8 ps of uncertainty and about 6 ps of library hold,
