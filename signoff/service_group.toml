@@ -22,11 +22,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The registers that capture the bus and the ring are clocked 30 ps ahead of the registers'
-# mean at FF (about 45 to 65 ps at SS), so that their inputs' hold needs fewer buffers
-# (Froghopper-TSR plan, Clock schedule).
+# The bus register, its time step and the ring's input register are clocked 30 ps ahead of the
+# registers' mean at FF (up to 65 ps at SS), so that their inputs' hold needs fewer buffers
+# (Froghopper-TSR plan, Clock schedule). The master time registers capture the bus too, but
+# they sit behind clock gates that keep them at the mean, so the rule still holds them.
 [[timing.offset]]
-name = ["u_bus.*", "u_ring.in_q*"]
+name = ["u_bus.beat_*", "u_bus.time_step*", "u_ring.in_q*"]
 reason = "bus and ring capture registers clocked ahead of the mean by plan, for input hold"
 
 [[timing.port]]
