@@ -10,8 +10,8 @@ or in the function, and the flow places the hold buffers where it needs far fewe
 the chip in place of 32,964. It is signed off by one ``make signoff`` from a clean clone of
 commit a6e3756 (run 20), which gave SIGNOFF PASS at both levels with every own check passing
 and the locked limits compared. The release commit adds the run's record and the documents to
-that commit and carries the tag ``v1.1``. ``make signoff`` and ``make handoff`` from a clean
-clone of the tag (run 21) gave the same verdicts and figures, and the sign-off there also
+that commit. It is commit a348084 and carries the tag ``v1.1``. ``make signoff`` and ``make
+handoff`` from a clean clone of a348084 (run 21) gave the same verdicts and figures, and the sign-off there also
 compared run 20's recorded figures.
 
 What changed

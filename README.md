@@ -12,10 +12,10 @@ each.
 **The design is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
 gave SIGNOFF PASS at both levels with the locked limits compared, and every one of the
 project's own checks passed, flat timing across both levels at SS and FF in both modes
-included. `signoff/pending` is empty. Release 1.1 (tag `v1.1`) adds the run's record and the
+included. `signoff/pending` is empty. Release 1.1 (commit a348084, tag `v1.1`) adds the run's record and the
 documents to that commit. It keeps release 1.0's RTL, testbench and budgets and recovers its
 hold buffers at their causes: 5,952 over the chip in place of 32,964 (run 19). `make signoff`
-with `make handoff` from a clean clone of the tag (run 21) gave the same results. The figures
+with `make handoff` from a clean clone of a348084 (run 21) gave the same results. The figures
 below come from run 20. The release notes (Froghopper-TSR release notes) list what changed and
 what is thin, estimated or left out.
 
