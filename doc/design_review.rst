@@ -5,7 +5,10 @@ The plan was read against the requirements before design work started, in passes
 each worked concrete cases through one kind of fault: ordinary operation, limits and mode
 changes, and budgets. A second reading of the plan added cases 12 to 17, and a review of what had landed by run 14
 added cases 18 to 22. A review of the hold buffers of release 1.0 (run 18), traced from each
-buffer to the pin that its chain ends on, added cases 23 to 33. Each row gives the
+buffer to the pin that its chain ends on, added cases 23 to 33. The change of release 1.2
+(``PCR_OFFSET``) was read against the requirements, the plan and the change before its patch
+was written, with writes during traffic, broadcast writes, each reset alone and both, the
+offset at its largest and the timing of the adder worked through; that added cases 34 to 38. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -282,3 +285,45 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - The ECO stages place their own hold buffers, one at a time in front of the worst end.
      - run 19
+   * - 34
+     - ``aresetn`` falls between two ``aclk`` edges while a ``PCR_OFFSET`` write completes
+       both handshakes at the edge after the fall. The specification gave no outcome for it,
+       nor for an address accepted without its data, so a later read could return either
+       value with the bench unable to tell which is right.
+     - medium
+     - The reset table says which writes land: both beats accepted at least two ``aclk``
+       edges before the fall. One accepted at the last edge may land or not, and a lone beat
+       is discarded.
+     - ``axi_reset`` (a ``PCR_OFFSET`` write accepted three edges before the fall lands)
+   * - 35
+     - "At its reset value of 0 every output is that of release 1.1" is false at 0x000C
+       itself, which got SLVERR in release 1.1 and now completes with OKAY.
+     - low
+     - The sentence covers the packets, and accesses at 0x000C are said to complete with OKAY.
+     - ``registers`` (0x000C removed from the addresses that must get SLVERR)
+   * - 36
+     - ``rst_n`` falls while an OKAY write response is already offered on B. The reset row
+       said every access whose address was accepted gets SLVERR, against the rule that an
+       offered response is held until its handshake.
+     - low
+     - An access whose response is already offered keeps it; only one with no response
+       offered gets SLVERR.
+     - ``core_reset`` (a read and a write response held through a core reset)
+   * - 37
+     - ``aresetn`` falls with a ``PCR_OFFSET`` write on the ring, and ``rst_n`` pulses before
+       ``aresetn`` rises. The write is lost in the core reset, and the specification gave no
+       point at which the bridge reopens.
+     - low
+     - With both resets, an access inside the block may take effect or not, and the bridge is
+       idle once both resets have ended.
+     - ``axi_reset`` (overlapping resets, a read queued before ``rst_n`` rises)
+   * - 38
+     - The plan did not describe release 1.2: the unit table and the timing margins lacked
+       the register and the three-operand residence, and the table of changes after freeze
+       lacked the change.
+     - low
+     - The plan's unit table, timing margins and changes after freeze name it. The residence
+       was then split (run 24): the offset is added to the count one cycle ahead, so the
+       residence stage keeps two operands, which the one-cycle tolerance of the count at word
+       0 acceptance allows.
+     - run 24

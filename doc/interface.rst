@@ -305,9 +305,15 @@ PCR correction
 ~~~~~~~~~~~~~~
 
 The arrival stamp is the master-time count when the header beat is accepted at ingress.
-The residence ``d`` is the count when word 0 is accepted at egress less the stamp (32-bit
-modulo). A packet carries PCR when its adaptation field control is 10 or 11, its adaptation
-field length (transport byte 4) is not 0, and the PCR flag (bit 4 of transport byte 5) is 1.
+The residence ``d`` is the count when word 0 is accepted at egress less the stamp, plus the
+group's ``PCR_OFFSET``, modulo 2^32. ``PCR_OFFSET`` (added in release 1.2) stands for the
+fixed delay of the modulator bank after the egress link, which differs between the chip's
+configurations. A packet uses the count and the value of ``PCR_OFFSET`` of the cycle before
+its word 0 is accepted, which the tolerance on the count below covers. At its reset value
+of 0 every packet leaves as in release 1.1.
+
+A packet carries PCR when its adaptation field control is 10 or 11, its adaptation field
+length (transport byte 4) is not 0, and the PCR flag (bit 4 of transport byte 5) is 1.
 Its PCR (transport bytes 6 to 11) is a 33-bit base and a 9-bit extension, and is corrected
 as follows, with ``r = (9 * d) mod 1024``::
 
@@ -449,6 +455,12 @@ Group registers (block 0 to 7, and 15 for writes)
      - RO
      - 80
      - [6:0] slots not held by any packet
+   * - 0x000C
+     - ``PCR_OFFSET``
+     - RW
+     - 0
+     - [15:0] master-time steps added to the residence of every packet that carries PCR
+       (added in release 1.2)
    * - 0x0010
      - ``TABLE_INDEX``
      - RW
@@ -521,7 +533,11 @@ Group registers (block 0 to 7, and 15 for writes)
      - 0
      - [23:0] tokens
 
-Channel registers exist for c below ``CHANNELS``. Counters are 32 bits and wrap. A value
+Channel registers exist for c below ``CHANNELS``. Counters are 32 bits and wrap.
+``PCR_OFFSET`` is a core register like the others (added in release 1.2): ``rst_n`` sets it
+to 0, ``aresetn`` alone leaves it as it is, and a write to it that is inside the block when
+``aresetn`` falls still lands. Accesses at 0x000C, which got SLVERR in release 1.1, now
+complete with OKAY. A value
 written to a register with fewer bits keeps the bits that the register has, and the others
 read 0.
 
@@ -554,7 +570,8 @@ handshake that was visible at the ports before the reset completes or is answere
        low. The groups take the reset through the bus spine's two register stages and
        their own, so ``egN_valid`` is low from the sixth edge. The bridge holds ``awready``, ``wready`` and ``arready`` low from the first
        ``aclk`` edge that sees it. Packets inside the block are lost. An access whose
-       address was accepted before gets SLVERR (and ``rdata`` 0). ``bvalid`` and ``rvalid``
+       address was accepted before and whose response is not yet offered gets SLVERR (and
+       ``rdata`` 0). A response already offered is kept until its handshake. ``bvalid`` and ``rvalid``
        still work, since the register interface is not in reset.
      - Every core register, counter and queue holds its reset value, and the master-time
        count starts from 0. Each group clears every entry of both ways to 0 (256 cycles),
@@ -568,10 +585,14 @@ handshake that was visible at the ports before the reset completes or is answere
        runs on, and packet traffic is not touched.
      - The bridge accepts nothing until an access that was on its way inside the block when
        the reset came has finished. A write among them still takes effect, and its response
-       is dropped. Then it is idle.
+       is dropped. Then it is idle. A write whose address and data were both accepted at
+       least two ``aclk`` edges before the fall is such an access. One accepted at the
+       last edge before the fall may take effect or not, and an address or data beat
+       accepted without its partner is discarded.
    * - both low
-     - as for each
-     - as for each
+     - as for each. An access that was inside the block when ``aresetn`` fell may take
+       effect or not if ``rst_n`` falls before it has finished.
+     - as for each. The bridge is idle once both resets have ended.
 
 Test ports
 ----------
@@ -606,3 +627,10 @@ Contention
        as a gap in egress valid
    * - a write and a read address accepted at one edge
      - the write first, then the read
+   * - software writes ``PCR_OFFSET`` while a packet of that group is between word 0
+       acceptance and its correction (added in release 1.2)
+     - the packet keeps the value held in the cycle before its word 0 acceptance. At the ports, a
+       packet whose word 0 is accepted after the write response uses the new value, one
+       whose word 0 was accepted before the write address uses the old one, and one in
+       between either. A write to group 15 lands in each group at its own time, so in
+       between, the groups may differ.

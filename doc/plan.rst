@@ -70,9 +70,10 @@ Partition units
    * - ``pacer``
      - token bucket per channel, round-robin pick of a channel and its head slot in one cycle
    * - ``egress``
-     - 12 beats to 47 words, PCR correction
+     - 12 beats to 47 words, PCR correction, with ``PCR_OFFSET`` added to the residence from
+       release 1.2
    * - ``ring_stop``
-     - group registers, table commands, counters
+     - group registers (``PCR_OFFSET`` from release 1.2), table commands, counters
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -390,6 +391,11 @@ views are typical only), 30 ps setup and 8 ps hold uncertainty.
      - 218 ps access x 1.1 + compare of 29 bits and a 2-way select, about 510 ps
    * - buffer read to PCR adder
      - SRAM output registered first, then two stages of constant multiplies and adds
+   * - offset stage (release 1.2)
+     - count plus ``PCR_OFFSET`` registered one cycle ahead of the residence, which keeps
+       its two operands and the 79.9 ps of release 1.1. A third operand in the residence
+       stage would have left an estimated 27 to 43 ps, and the adder that synthesis gave it
+       missed by 593 ps once placed as an ECO (run 24)
    * - spine source to farthest tap
      - about 580 ps
    * - pacer pick
@@ -521,6 +527,11 @@ RTL changes after freeze:
        bridge), the specified minimum, before they arm
      - the top's gate-level simulation failed from two random starts, where a short pulse from
        the reset stages armed a group assertion early (run 13)
+   * - release 1.2
+     - group register ``PCR_OFFSET`` added to the residence of every packet (patch in
+       ``eco/``, applied to a copy; release 1.1's RTL is unchanged)
+     - the modulator bank adds a delay after the egress link that differs between the chip's
+       configurations
 
 Sign-off
 --------
