@@ -35,6 +35,8 @@ $(BUILD)/stamps/built/%.sha256: $(BUILD)/% FORCE
 
 RTL_PACKAGE := rtl/tsr_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+# The simulation checks may take another copy of the RTL (release 1.2's patched one).
+SIM_RTL_FILES ?= $(RTL_FILES)
 
 export PLATFORM_DIR PRIMARY_TAG TAP_CELL PORT_BUFFER_CELL SCAN_FLOP_PATTERN CLOCK_GATE_CELL
 export TECH_LEF SC_LEF MACRO_LEF_FILES MACRO_LIB_FILES PNR_DONT_USE
@@ -297,10 +299,11 @@ doc/images/froghopper_tsr.png: $(BUILD)/froghopper_tsr/3_place.odb $(VIEW_DIR)/s
 # top's netlist, which the early sign-off of the top reads. Each stage prints its time.
 ci: $(BUILD)/service_group/3_place.proved checks test-checks $(BUILD)/froghopper_tsr/1_synth.v
 
+PARTITION_CHECK_DEF ?= $(BUILD)/service_group/3_place.def
 checks: $(BUILD)/service_group/3_place.odb
-	CHECK_LEVEL=service_group CHECK_LAYOUT=$(BUILD)/service_group/3_place.def \
+	CHECK_LEVEL=service_group CHECK_LAYOUT=$(PARTITION_CHECK_DEF) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl
-	python3 scripts/cell_share.py --def $(BUILD)/service_group/3_place.def --limit-slvt $(SLVT_LIMIT) $(SLOW_LIB_FILES)
+	python3 scripts/cell_share.py --def $(PARTITION_CHECK_DEF) --limit-slvt $(SLVT_LIMIT) $(SLOW_LIB_FILES)
 
 # Each check must fail on the bad inputs kept in tests/cases
 test-checks: $(BUILD)/service_group/3_place.odb
@@ -362,7 +365,7 @@ froghopper_tsr_SCAN_NEEDS := $(BUILD)/froghopper_tsr/3_place.odb $(BUILD)/servic
 # is the flit's valid bit. The top runs with the RTL of its groups.
 service_group_RESET_OPTIONS := --clock clk=488 --reset rst_n --from-edge 1 --control-bit 'ring_out_flit[53]'
 froghopper_tsr_RESET_OPTIONS := --clock clk=488 --clock aclk=976 --reset rst_n --reset aresetn --from-edge 5 \
-    $(addprefix --source ,$(filter-out rtl/froghopper_tsr.sv,$(RTL_FILES)))
+    $(addprefix --source ,$(filter-out %/froghopper_tsr.sv rtl/froghopper_tsr.sv,$(SIM_RTL_FILES)))
 
 define simulation_rules
 .PHONY: scan-sim-$(1) reset-sim-$(1)
@@ -379,7 +382,7 @@ endef
 $(eval $(call simulation_rules,service_group))
 $(eval $(call simulation_rules,froghopper_tsr))
 
-LATENCY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
+LATENCY_SOURCES = $(SIM_RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
 
 .PHONY: latency-check sim-checks test-sim-checks
 latency-check:
@@ -554,6 +557,7 @@ signoff:
 	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
@@ -736,3 +740,5 @@ test-handoff: export READ_NETLIST = $(HANDOFF_DIR)/service_group/service_group.v
 test-handoff: export READ_UNTIMED =
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_LIBS_$(corner) = $(call handoff_libs,service_group,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_SPEF_$(corner) = $(HANDOFF_DIR)/service_group/service_group_$($(corner)_SPEF).spef))
+
+include eco/eco.mk
