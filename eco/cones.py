@@ -268,6 +268,11 @@ def compile_cached(text):
     return CACHE[text]
 
 
+def net_name(text):
+    """A new net's name without brackets, dots or dollars, which netlists and SPEF write apart."""
+    return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
 def balanced(value):
     ones = bin(value).count("1")
     return BALANCE <= ones <= PATTERNS - BALANCE
@@ -400,8 +405,8 @@ def main():
         cell, pins = changed.insts[name]
         for pin, net in sorted(pins.items()):
             if pin in changed.outputs(cell):
-                edits.append(("pin", name, pin, "new", f"{name}_{pin}"))
-                copies.setdefault(net, ("new", f"{name}_{pin}"))
+                edits.append(("pin", name, pin, "new", net_name(f"{name}_{pin}")))
+                copies.setdefault(net, ("new", net_name(f"{name}_{pin}")))
     for name in added:
         cell, pins = changed.insts[name]
         for pin, net in sorted(pins.items()):

@@ -65,7 +65,7 @@ $(ECO_EDITS): $(ECO_SYNTH) $(call built,$(BUILD)/service_group/6_final.v) $(call
 	    --keep-out 'u_egress\.u_pcr\.residence\[\d+\]\$$.*' \
 	    --liberty $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) --out $@ | tee $(ECO_DIR)/service_group/cones.txt
 
-$(ECO_FILL): $(ECO_EDITS) $(call built,$(BUILD)/service_group/6_final.odb $(BUILD)/froghopper_tsr/6_final.odb) \
+$(ECO_FILL): $(call built,$(ECO_EDITS) $(BUILD)/service_group/6_final.odb $(BUILD)/froghopper_tsr/6_final.odb) \
     $(call content,eco/service_group.tcl flow/lib/common.tcl flow/lib/clocked.tcl flow/lib/extract.tcl $(wildcard tools/hooks/*.tcl))
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)
@@ -80,8 +80,8 @@ $(ECO_FILL): export ECO_EDITS := $(ECO_EDITS)
 
 .PHONY: eco
 eco: $(ECO_FILL)
-	$(MAKE) BUILD=$(ECO_BUILD) final-service_group views-service_group
-	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_KEEP_TOP) final-froghopper_tsr
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 final-service_group views-service_group
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) final-froghopper_tsr
 
 # SIGN-OFF
 # The partition's ECO is signed off before the top's, whose check "levels" reads its run. Both
@@ -101,17 +101,26 @@ eco-signoff:
 	exit $$status
 
 # Every own check of release 1.1 on the chip with the ECO'd partition, the floorplan check on
-# the partition's final layout, and the top's layout, which must be release 1.1's to the byte.
+# the partition's routed layout before fill, and the top's layout, which must be release 1.1's
+# to the byte. The flat timing's files are named on the command line, because this make exports
+# release 1.1's to the one below.
 eco-own-checks:
 	status=0; \
-	$(MAKE) BUILD=$(ECO_BUILD) own-checks SIM_RTL_FILES='$(ECO_RTL_FILES)' \
-	    PARTITION_CHECK_DEF=$(ECO_BUILD)/service_group/6_final.def || status=1; \
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 own-checks SIM_RTL_FILES='$(ECO_RTL_FILES)' \
+	    PARTITION_CHECK_DEF=$(ECO_BUILD)/service_group/6_eco_hold.def \
+	    FLAT_TOP_NETLIST=$(ECO_BUILD)/froghopper_tsr/6_final.v \
+	    FLAT_PARTITION_NETLIST=$(ECO_BUILD)/service_group/6_final.v \
+	    FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF_OUT)/froghopper_tsr/parasitics \
+	    FLAT_PARTITION_SPEF_DIR=$(ECO_SIGNOFF_OUT)/service_group/parasitics || status=1; \
 	cmp $(BUILD)/froghopper_tsr/6_final.def $(ECO_BUILD)/froghopper_tsr/6_final.def \
 	    && echo "top layout: release 1.1's" || { echo "top layout differs from release 1.1's"; status=1; }; \
 	exit $$status
 
 # The hand-off views of release 1.2, written and read back in the ECO's build folder.
 eco-handoff: $(ECO_FILL)
-	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_KEEP_TOP) handoff
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) handoff
 
+# The make that runs in the ECO's build folder hands off that folder's views alone.
+ifndef ECO_INSIDE
 handoff: eco-handoff
+endif

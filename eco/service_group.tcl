@@ -357,7 +357,7 @@ foreach gate $gates {
     # The gate drives its registers through a buffer, as the tree's gates do.
     set buffer [odb::dbInst_create [block] [$db findMaster BUFx8_ASAP7_75t_L] [$gate getName]_buffer]
     set gated [[$gate findITerm GCLK] getNet]
-    set leaf [odb::dbNet_create [block] [$gate getName]_leaf]
+    set leaf [odb::dbNet_create [block] eco_[string map {. _ [ _ ] _ \\ _} [$gate getName]]_leaf]
     foreach flop $flops {
         [$flop findITerm CLK] disconnect
         [$flop findITerm CLK] connect $leaf
