@@ -323,7 +323,7 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
        lacked the change.
      - low
      - The plan's unit table, timing margins and changes after freeze name it. The residence
-       was then split (run 24): the offset is added to the count one cycle ahead, so the
-       residence stage keeps two operands, which the one-cycle tolerance of the count at word
-       0 acceptance allows.
+       was then split (run 24): the offset is added to the count a byte a stage over three
+       cycles ahead, so the residence stage keeps two operands, which the specification's
+       tolerance of 16 cycles on the count at word 0 acceptance allows.
      - run 24

@@ -10,6 +10,31 @@ checksums in ``build/handoff/manifest.txt``. ``make handoff-service_group`` and 
 handoff-froghopper_tsr`` do one level. The target fails on the first view that is missing or
 does not read back.
 
+Release 1.2
+-----------
+
+``make handoff`` also writes and reads back the views of release 1.2, the ECO that adds
+``PCR_OFFSET`` to every group, in ``build/eco/build/handoff/`` with its own
+``manifest.txt``. The partition's views of release 1.2 are under ``build/eco/build/service_group/``
+and the top's under ``build/eco/build/froghopper_tsr/``, named as below. Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed
+     - unchanged
+   * - ``service_group``
+     - GDS, both netlists, SPEF of every corner, timing views of every corner (the group's
+       mean clock insertion moved from 267.9 to 268.2 ps at SS and from 163.0 to 163.1 ps at
+       FF)
+     - abstract (the same bytes as release 1.1's), SDC of both modes, which are written from
+       the same constraints
+   * - ``froghopper_tsr``
+     - GDS, which merges the new groups; timing views, which take the groups' new views
+     - the layout (the same bytes as release 1.1's DEF, checked by ``make eco-own-checks``),
+       and the netlists, SPEF, abstract and SDC, which are written from it
+
 Views
 -----
 

@@ -681,3 +681,15 @@ Open items as of run 20
   by shape, the views have been read back by the same timer only and not compared with flat
   timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,
   section What is not checked).
+
+PCR offset (release 1.2)
+------------------------
+
+From release 1.2 each group adds ``PCR_OFFSET`` (group register 0x000C, 16 bits, in master-time
+steps) to the residence of its PCR packets, to cover the modulator bank's delay after the egress
+link. The chip's boot software should write the configuration's delay to block 15, offset
+0x000C, once the core reset has ended, since ``rst_n`` clears it and ``aresetn`` alone leaves
+it. Packets whose word 0 leaves while the write is on its way may take either value
+(Froghopper-TSR interface, section Contention). The group's ports, pins and outline are those of
+release 1.1, so the top and the chip need no change.
+

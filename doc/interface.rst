@@ -308,8 +308,8 @@ The arrival stamp is the master-time count when the header beat is accepted at i
 The residence ``d`` is the count when word 0 is accepted at egress less the stamp, plus the
 group's ``PCR_OFFSET``, modulo 2^32. ``PCR_OFFSET`` (added in release 1.2) stands for the
 fixed delay of the modulator bank after the egress link, which differs between the chip's
-configurations. A packet uses the count and the value of ``PCR_OFFSET`` of the cycle before
-its word 0 is accepted, which the tolerance on the count below covers. At its reset value
+configurations. A packet uses the count and the value of ``PCR_OFFSET`` of three cycles
+before its word 0 is accepted, which the tolerance on the count below covers. At its reset value
 of 0 every packet leaves as in release 1.1.
 
 A packet carries PCR when its adaptation field control is 10 or 11, its adaptation field
@@ -629,7 +629,7 @@ Contention
      - the write first, then the read
    * - software writes ``PCR_OFFSET`` while a packet of that group is between word 0
        acceptance and its correction (added in release 1.2)
-     - the packet keeps the value held in the cycle before its word 0 acceptance. At the ports, a
+     - the packet keeps the value held three cycles before its word 0 acceptance. At the ports, a
        packet whose word 0 is accepted after the write response uses the new value, one
        whose word 0 was accepted before the write address uses the old one, and one in
        between either. A write to group 15 lands in each group at its own time, so in

@@ -391,11 +391,12 @@ views are typical only), 30 ps setup and 8 ps hold uncertainty.
      - 218 ps access x 1.1 + compare of 29 bits and a 2-way select, about 510 ps
    * - buffer read to PCR adder
      - SRAM output registered first, then two stages of constant multiplies and adds
-   * - offset stage (release 1.2)
-     - count plus ``PCR_OFFSET`` registered one cycle ahead of the residence, which keeps
-       its two operands and the 79.9 ps of release 1.1. A third operand in the residence
-       stage would have left an estimated 27 to 43 ps, and the adder that synthesis gave it
-       missed by 593 ps once placed as an ECO (run 24)
+   * - offset stages (release 1.2)
+     - count plus ``PCR_OFFSET`` added a byte a stage over three cycles ahead of the
+       residence, which keeps its two operands and its routed subtractor. A third operand in
+       the residence stage would have left an estimated 27 to 43 ps, and the adder that
+       synthesis gave it missed by 593 ps once placed as an ECO; one stage of 32 bits missed
+       by 460 ps and two of 16 by 474 ps (run 24). The ECO'd partition keeps +12.3 ps at SS
    * - spine source to farthest tap
      - about 580 ps
    * - pacer pick

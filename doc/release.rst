@@ -1,6 +1,163 @@
 Froghopper-TSR release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds one group register, ``PCR_OFFSET`` at 0x000C, whose value in master-time steps
+is added to the residence of every PCR packet, so that each group's PCR correction also
+covers the modulator bank's delay after the egress link, which differs between the chip's
+configurations (Froghopper-TSR interface, sections PCR correction, Group registers, Resets and
+Contention). At its reset value of 0 every packet leaves as in release 1.1. The change was made
+as an ECO on release 1.1's signed-off layout, as a real block gets it late in a chip's
+schedule: release 1.1's RTL, scripts and databases are unchanged and still built by ``make``,
+and the top is not laid out again.
+
+Release 1.1 carries no spare cells, so this could not be a metal-only change: the ECO places
+new cells in the partition, and only there. Spare cells are an open item for the next release.
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL, model and testbench change is one patch (``eco/release_1_2.patch``), applied by
+  ``make eco-src`` to a copy. The new register sits in the ring stop behind its own clock
+  gate, decoded beside the register select of release 1.1 so that the select stays as it was.
+  The count plus the offset is added a byte a stage over three cycles ahead of the residence,
+  whose subtractor is kept; the specification's tolerance of 16 cycles on the count at word 0
+  acceptance covers the three cycles.
+- The patched RTL is synthesized with release 1.1's script. ``eco/cones.py`` simulates the
+  routed netlist and the new one together on random values and copies back only the logic of
+  the 33 registers whose next state changes and of the 124 new ones, up to nets of the routed
+  design that compute the same. The ECO stage (``eco/service_group.tcl``) applies that on
+  release 1.1's routed, filled partition, moves the residence subtractor's 74 input pins from
+  the count to the new registers, removes the 242 cells that nothing reads any more, lets the
+  router place the new cells with every base cell fixed and route them incrementally, hangs
+  the new registers on the nearest leaves of the tree (at most four a leaf), stitches them into
+  four chains of at most 300, repairs setup, mends hold on the extraction one buffer at a time,
+  checks antennas and refills. Extraction, GDS and views are the flow's own stages, run in a
+  build folder that starts as a copy of release 1.1's.
+- The sign-off configurations ``service_group_eco`` and ``froghopper_tsr_eco`` keep the locked
+  limits and carry ``[frozen]`` tables: the partition's pins, their order, its ports and outline
+  unchanged, no base cell moved, every removed cell listed, and the clock tree changed only by
+  the new registers, their gate and its buffer; the top's ports, netlist, clock tree and logic
+  unchanged against release 1.1's netlist. The sign-off refuses a start that is the final
+  layout itself, so the top's layout is compared with release 1.1's byte for byte by the own
+  checks.
+
+The change, the plan and the ECO were reviewed before the patch was written (Froghopper-TSR
+design review, cases 34 to 38). Eleven attempts led to the layout that was signed off; the
+run record of run 24 lists them, among them the three that the checks stopped: the sign-off's
+equivalence check on read data left out of the change, the scan shift simulation on two chains
+over 300, and the clocks check on the new registers' clock slew.
+
+Results of run 24
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, 1.1 (run 20)
+     - partition, 1.2 (run 24)
+     - top, 1.1 (run 20)
+     - top, 1.2 (run 24)
+   * - sign-off
+     - PASS, 28 checks
+     - PASS, 29 checks (``service_group_eco``)
+     - PASS, 29 checks
+     - PASS, 30 checks (``froghopper_tsr_eco``)
+   * - ``[frozen]``
+     -
+     - pins, pin order, ports, outline, placement, clock tree kept
+     -
+     - ports, netlist, clock tree, logic kept; layout the same bytes
+   * - cells added / removed / resized / moved
+     -
+     - 569 / 242 / 0 / 0
+     -
+     - 0 / 0 / 0 / 0
+   * - nets rerouted
+     -
+     - 1,651
+     -
+     - 0
+   * - setup at SS / hold at FF
+     - +21.4 / +8.7 ps
+     - +12.3 / +9.0 ps
+     - +52.4 / +10.6 ps
+     - +45.2 / +10.6 ps
+   * - hold buffers
+     - 565
+     - 606
+     - 1,432
+     - 1,432
+   * - cells, final
+     - 22,277
+     - 22,604
+     - 12,494
+     - 12,494
+   * - cell area
+     - 3,900.0 um2
+     - 3,964.9 um2
+     - 1,818.4 um2
+     - 1,818.4 um2
+   * - power (assumed macro power)
+     - 41.5 mW
+     - 41.7 mW
+     - 339.9 mW with eight groups
+     - 341.6 mW with eight groups
+   * - static drop, VDD / VSS
+     - 0.37% / 0.25%
+     - 0.45% / 0.25%
+     - 1.87% / 2.36%
+     - 1.88% / 2.37%
+   * - DRC, in the sign-off's windows
+     - 0
+     - 0
+     - 0
+     - 0
+   * - mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+
+Flat timing of both levels with all eight ECO'd groups passed at SS and FF in both modes: setup
++11.6 ps at SS, hold +26.4 ps at SS and +8.7 ps at FF, against +33.3, +26.2 and +8.6 ps in
+release 1.1. The static drop of the two levels adds to 2.33% on VDD and 2.62% on VSS against
+3%. The scan shift simulation through all 176 chains (longest 300), the four-state reset
+simulation of both levels with the ECO'd netlists, the header latency (8 cycles in every group),
+the floorplan, scan and SLVT checks of both levels, the clock tree check and the hold-buffer
+count all passed on the ECO'd chip (``make eco-own-checks``). The ECO'd group's mean clock
+insertion is 268.3 ps at SS and 163.1 ps at FF, and ``u_group_0`` is 29.8 ps late at SS
+against 48.8 ps allowed. ``make eco-handoff`` wrote and read back all 24 views of release 1.2.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are open, thin or unchecked in release 1.2; release 1.1's open items below still stand.
+
+- Release 1.2 was signed off in the project's checkout (run 24), each level's configuration
+  once, with the own checks on the ECO'd chip. The one ``make signoff`` from a clean clone that
+  rebuilds release 1.1 and the ECO has not run yet, so release 1.2 carries no tag.
+- Release 1.1 has no spare cells, so a later change can't be metal-only either.
+- The partition keeps less setup margin: +12.3 ps at SS against +21.4 ps, and flat timing +11.6
+  ps against +33.3 ps. The worst paths are the ring stop's new read-data select and the
+  offset's byte stages. Hold at FF stays at +9.0 ps in the partition and +8.7 ps flat, against
+  +8.7 and +8.6 ps in release 1.1.
+- The residence takes a count three cycles old, inside the specification's tolerance of 16
+  cycles on the count at word 0 acceptance, which it uses up further.
+- The sign-off's draw of 50 mutants put one in the new logic (a stuck bit of the offset's middle
+  stage, caught by ``core_reset``). Five faults planted by hand in copies of the patched RTL
+  (offset not added, its high byte dropped, no reset by ``rst_n``, a reset by ``aresetn``, a
+  read of 0 at 0x000C) were each caught by the bench.
+- The bench saw 7 packets whose word 0 left between a ``PCR_OFFSET`` write's address and its
+  response, and accepts either value there; the exact cycle at which a packet takes the offset
+  is not checked, and that window's check was not seen to fail on a fault.
+- The ECO copies logic by matching nets on random values, and rests on the sign-off's
+  equivalence check, which failed once on read data left out of the change (run 24, attempt
+  8) and passed on the signed-off layout.
+
 Release 1.1
 -----------
 

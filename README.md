@@ -9,7 +9,16 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**The design is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
+**Release 1.2** adds the group register `PCR_OFFSET`, which adds the modulator bank's delay to
+each group's PCR correction, as a scripted ECO on release 1.1's signed-off partition
+(`eco/`, run 24): the top is release 1.1's layout to the byte, and the partition keeps its
+pins, outline and every base cell's place. Both levels' ECO configurations gave SIGNOFF PASS with their `[frozen]` tables met, and every own
+check passed on the ECO'd chip, flat timing at SS and FF in both modes included (run 24, in the
+project's checkout). The clean-clone `make signoff` that rebuilds release 1.1 and the ECO has not
+run yet, so release 1.2 is not released or tagged; the release notes give its results and open
+items.
+
+**Release 1.1 is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
 gave SIGNOFF PASS at both levels with the locked limits compared, and every one of the
 project's own checks passed, flat timing across both levels at SS and FF in both modes
 included. `signoff/pending` is empty. Release 1.1 (commit a348084, tag `v1.1`) adds the run's record and the
@@ -91,9 +100,17 @@ which is the project's sign-off.
   and `make budget-table` for the table), and the hold buffers of each level by class
   (`hold-buffers`).
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
-  checks. Its misses are the next work. It took 61 minutes in run 20.
-- `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
-  read-back failing on a bad input.
+  checks, then release 1.2's ECO with its own sign-off of both levels and the own checks on
+  the ECO'd chip (`make eco-signoff`). Its misses are the next work. Release 1.1's part took 61
+  minutes in run 20.
+- `make eco-src` applies release 1.2's patch (`eco/release_1_2.patch`) to a copy of the RTL,
+  model and testbench in `build/eco/src`; `make eco` synthesizes it, runs the ECO stage on
+  release 1.1's routed partition and the flow's later stages in `build/eco/build`, a build
+  folder that starts as a copy of release 1.1's; `make eco-own-checks` runs every own check
+  there.
+- `make handoff` writes and reads back the hand-off views of release 1.1 and of release 1.2
+  (`make eco-handoff`, in `build/eco/build/handoff`); `make test-handoff` shows each read-back
+  failing on a bad input.
 
 Build results go to `build/`, which is not committed.
 
