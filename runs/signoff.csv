@@ -15,6 +15,22 @@ froghopper_tsr,setup_slack_ns,0.052403
 froghopper_tsr,synth_cells,7249
 froghopper_tsr,timed_endpoints,16386
 froghopper_tsr,wire_length_um,354837
+froghopper_tsr_eco,bench_cycles,18101
+froghopper_tsr_eco,bench_cycles_per_packet,12
+froghopper_tsr_eco,bench_header_to_word0_cycles,26
+froghopper_tsr_eco,cell_area_um2,1818.37
+froghopper_tsr_eco,core_area_um2,189744
+froghopper_tsr_eco,die_area_um2,192269
+froghopper_tsr_eco,excepted_endpoints,1186
+froghopper_tsr_eco,exceptions,9
+froghopper_tsr_eco,hold_slack_ns,0.010565
+froghopper_tsr_eco,max_delays_ns,10.9766
+froghopper_tsr_eco,period_ns,0.976562
+froghopper_tsr_eco,power_mw,341.565
+froghopper_tsr_eco,setup_slack_ns,0.045155
+froghopper_tsr_eco,synth_cells,7249
+froghopper_tsr_eco,timed_endpoints,16386
+froghopper_tsr_eco,wire_length_um,354837
 service_group,bench_cycles,18101
 service_group,bench_cycles_per_packet,12
 service_group,bench_header_to_word0_cycles,26
@@ -30,3 +46,18 @@ service_group,setup_slack_ns,0.021391
 service_group,synth_cells,19228
 service_group,timed_endpoints,24504
 service_group,wire_length_um,204308
+service_group_eco,bench_cycles,18101
+service_group_eco,bench_cycles_per_packet,12
+service_group_eco,bench_header_to_word0_cycles,26
+service_group_eco,cell_area_um2,3964.9
+service_group_eco,core_area_um2,18835.8
+service_group_eco,die_area_um2,19445.6
+service_group_eco,excepted_endpoints,0
+service_group_eco,exceptions,2
+service_group_eco,hold_slack_ns,0.008988
+service_group_eco,period_ns,0.976562
+service_group_eco,power_mw,41.7419
+service_group_eco,setup_slack_ns,0.01232
+service_group_eco,synth_cells,19603
+service_group_eco,timed_endpoints,24998
+service_group_eco,wire_length_um,218447
