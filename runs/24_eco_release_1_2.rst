@@ -161,6 +161,11 @@ The top's setup fell by 7 ps on the groups' new timing views; its layout is rele
 byte. The partition's worst setup paths are the ring stop's read-data select and the offset's
 byte stages. Hold at FF is not below release 1.1's at any level or flat.
 
+After the whole runs, the partition's configuration gained the ECO's own targets as goals (no
+base cell moved or resized, at most 600 cells added, the nets rerouted recorded). A run of
+``frozen``, ``size``, ``placement``, ``bench`` and ``goals`` on the same layout passed all six
+goals; the whole configuration has not run again with them.
+
 Not run or not checked here
 ---------------------------
 

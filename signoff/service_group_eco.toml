@@ -58,6 +58,23 @@ except = [
 ]
 reason = "release 1.2 adds PCR_OFFSET by an ECO on release 1.1's routed partition"
 
+# The ECO's own targets: no base cell moves or changes size, and the cells added stay within
+# the estimate from the cone analysis before layout (485), with room for hold and slew buffers.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/service_group.func.sdc"]
