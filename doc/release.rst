@@ -131,6 +131,8 @@ the floorplan, scan and SLVT checks of both levels, the clock tree check and the
 count all passed on the ECO'd chip (``make eco-own-checks``). The ECO'd group's mean clock
 insertion is 268.3 ps at SS and 163.1 ps at FF, and ``u_group_0`` is 29.8 ps late at SS
 against 48.8 ps allowed. ``make eco-handoff`` wrote and read back all 24 views of release 1.2.
+``.ci/run``, which now also runs the patched bench, passed 9 of 9 steps in 737 s in a clean clone
+of commit 8601c9c with an empty HOME.
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

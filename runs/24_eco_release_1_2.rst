@@ -161,6 +161,9 @@ The top's setup fell by 7 ps on the groups' new timing views; its layout is rele
 byte. The partition's worst setup paths are the ring stop's read-data select and the offset's
 byte stages. Hold at FF is not below release 1.1's at any level or flat.
 
+``.ci/run`` passed 9 of 9 steps in 737 s in a clean clone of commit 8601c9c with an empty HOME;
+the patched bench's step took 37 s.
+
 After the whole runs, the partition's configuration gained the ECO's own targets as goals (no
 base cell moved or resized, at most 600 cells added, the nets rerouted recorded). A run of
 ``frozen``, ``size``, ``placement``, ``bench`` and ``goals`` on the same layout passed all six

@@ -86,10 +86,11 @@ and KLayout with the ASAP7 platform of OpenROAD-flow-scripts, and the `signoff` 
 which is the project's sign-off.
 
 - `bash .ci/run` is the test command: the sign-off's lock, design, bench, coverage and
-  mutant checks at both levels, the partition's flow through placement with its equivalence
-  proof and floorplan checks, the top's synthesis, and the early sign-off of both levels. It
-  passed 7 of 7 steps in 12 minutes (717 s) in a fresh clone of commit a6e3756 with an empty
-  HOME (run 20), against the 20 minutes aimed at.
+  mutant checks at both levels, the lock, design and bench checks of release 1.2's patched
+  bench, the partition's flow through placement with its equivalence proof and floorplan
+  checks, the top's synthesis, and the early sign-off of both levels. It passed 9 of 9 steps in
+  12 minutes (737 s) in a fresh clone of commit 8601c9c with an empty HOME (run 24), against
+  the 20 minutes aimed at.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS, through
   each level's ECO stage on the routed database (`make eco-LEVEL`); `make place-LEVEL` stops
   at placement.
