@@ -140,8 +140,10 @@ Open items of release 1.2
 These are open, thin or unchecked in release 1.2; release 1.1's open items below still stand.
 
 - Release 1.2 was signed off in the project's checkout (run 24), each level's configuration
-  once, with the own checks on the ECO'd chip. The one ``make signoff`` from a clean clone that
-  rebuilds release 1.1 and the ECO has not run yet, so release 1.2 carries no tag.
+  once, with the own checks on the ECO'd chip. A clean clone of commit 18df1b6 rebuilt both
+  releases' layouts to the same DEF and netlist bytes and passed the partition's ECO
+  configuration, but the one ``make signoff`` from a clean clone that rebuilds release 1.1 and
+  the ECO and signs off every configuration has not run yet, so release 1.2 carries no tag.
 - Release 1.1 has no spare cells, so a later change can't be metal-only either.
 - The partition keeps less setup margin: +12.3 ps at SS against +21.4 ps, and flat timing +11.6
   ps against +33.3 ps. The worst paths are the ring stop's new read-data select and the

@@ -161,6 +161,16 @@ The top's setup fell by 7 ps on the groups' new timing views; its layout is rele
 byte. The partition's worst setup paths are the ring stop's read-data select and the offset's
 byte stages. Hold at FF is not below release 1.1's at any level or flat.
 
+A fresh clone of commit 18df1b6 with an empty build folder rebuilt release 1.1 (``make
+final-service_group views-service_group final-froghopper_tsr``, 174 s at 8 threads) and the ECO
+(``make eco``, 246 s more) to the same bytes as the signed-off layouts: both levels' final DEF
+of release 1.1, and the ECO'd partition's final DEF and netlist. The GDS files have the same
+size and differ in bytes, which was not examined further. The partition's ECO configuration,
+with its goals, then ran whole in that clone, with the lock compared and without ``--record``:
+``SIGNOFF PASS service_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+its ``record`` check matching this run's 17 recorded figures. The top's configuration and the
+base configurations were not run in the clone.
+
 ``.ci/run`` passed 9 of 9 steps in 737 s in a clean clone of commit 8601c9c with an empty HOME;
 the patched bench's step took 37 s.
 
@@ -172,8 +182,9 @@ goals; the whole configuration has not run again with them.
 Not run or not checked here
 ---------------------------
 
-- The ECO and both sign-offs ran in the project's checkout, not from a clean clone. The
-  clean-clone ``make signoff`` that rebuilds release 1.1 and the ECO is the next run. ``make
+- Both sign-offs ran in the project's checkout; in a clean clone only the rebuild and the
+  partition's ECO configuration ran. The clean-clone ``make signoff`` that rebuilds release 1.1
+  and the ECO and signs off all four configurations is the next run. ``make
   eco-handoff`` wrote and read back all 24 views of release 1.2 in 71 s; release 1.1's
   hand-off was not run again here.
 - Each attempt was judged on the flow's extraction, attempts 6 to 12 also by the sign-off's
