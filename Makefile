@@ -1,7 +1,11 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No target is intermediate, so no stage's result is deleted. With every target secondary
+# instead, make 4.4 rebuilt both levels from synthesis with no prerequisite changed ("unknown
+# reasons") once another recipe had run in the same invocation.
+.NOTINTERMEDIATE:
 
 BUILD ?= build
 NUM_CORES ?= 6
@@ -587,10 +591,6 @@ final-sim-checks:
 # Where a flow input changed after the finals were made, make rebuilds them first, as for any
 # target. To hand off the finals as they are, name them with -o.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_FINALS := $(foreach level,service_group froghopper_tsr,$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds)
-
-# .SECONDARY makes every target intermediate, and make then looks behind a file named with -o.
-.NOTINTERMEDIATE: $(HANDOFF_FINALS)
 
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
