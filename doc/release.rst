@@ -16,6 +16,21 @@ and the top is not laid out again.
 Release 1.1 carries no spare cells, so this could not be a metal-only change: the ECO places
 new cells in the partition, and only there. Spare cells are an open item for the next release.
 
+Release 1.2 is signed off by one ``make signoff`` from a clean clone of commit cf2860b (run
+26), with the locked limits compared: it rebuilt release 1.1 from its RTL, signed off both of
+its levels with the own checks, applied the patch, ran the ECO on the rebuilt routed partition
+and gave SIGNOFF PASS on ``service_group_eco`` and ``froghopper_tsr_eco`` with their
+``[frozen]`` tables met and every own check passing on the ECO'd chip. ``make handoff`` then
+wrote and read back the views of both releases in 69 s. Every figure of run 24 came out again.
+The release commit adds the records of runs 25 and 26 and the documents to cf2860b and carries
+the tag ``v1.2``.
+
+The first such run (run 25, commit aecc5a7) passed the same sign-off, but its ``make handoff``
+failed: make rebuilt both levels of release 1.1 a second time within one invocation (with the
+same bytes), which restarted the ECO's build folder and deleted the extraction that the ECO's
+hand-off copies. Every target had been marked secondary; the Makefile now marks none
+intermediate instead, and in run 26 every stage ran once.
+
 How the ECO was made
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -50,8 +65,11 @@ run record of run 24 lists them, among them the three that the checks stopped: t
 equivalence check on read data left out of the change, the scan shift simulation on two chains
 over 300, and the clocks check on the new registers' clock slew.
 
-Results of run 24
-~~~~~~~~~~~~~~~~~
+Results of runs 24 and 26
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives run 24's figures; run 26, the clean-clone release run, gave the same (its record
+has the before-and-after table against run 20).
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +157,8 @@ Open items of release 1.2
 
 These are open, thin or unchecked in release 1.2; release 1.1's open items below still stand.
 
-- Release 1.2 was signed off in the project's checkout (run 24), each level's configuration
-  once, with the own checks on the ECO'd chip. A clean clone of commit 18df1b6 rebuilt both
-  releases' layouts to the same DEF and netlist bytes and passed the partition's ECO
-  configuration, but the one ``make signoff`` from a clean clone that rebuilds release 1.1 and
-  the ECO and signs off every configuration has not run yet, so release 1.2 carries no tag.
+- ``.ci/run`` last ran on commit 8601c9c (run 24: 9 of 9 steps in 737 s), before the
+  Makefile's change of run 25; it has not run on the release commit here.
 - Release 1.1 has no spare cells, so a later change can't be metal-only either.
 - The partition keeps less setup margin: +12.3 ps at SS against +21.4 ps, and flat timing +11.6
   ps against +33.3 ps. The worst paths are the ring stop's new read-data select and the

@@ -9,14 +9,17 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**Release 1.2** adds the group register `PCR_OFFSET`, which adds the modulator bank's delay to
-each group's PCR correction, as a scripted ECO on release 1.1's signed-off partition
-(`eco/`, run 24): the top is release 1.1's layout to the byte, and the partition keeps its
-pins, outline and every base cell's place. Both levels' ECO configurations gave SIGNOFF PASS with their `[frozen]` tables met, and every own
-check passed on the ECO'd chip, flat timing at SS and FF in both modes included (run 24, in the
-project's checkout). The clean-clone `make signoff` that rebuilds release 1.1 and the ECO has not
-run yet, so release 1.2 is not released or tagged; the release notes give its results and open
-items.
+**Release 1.2 is signed off.** It adds the group register `PCR_OFFSET`, which adds the
+modulator bank's delay to each group's PCR correction, as a scripted ECO on release 1.1's
+signed-off partition (`eco/`, run 24): the top is release 1.1's layout to the byte, and the
+partition keeps its pins, outline and every base cell's place. One `make signoff` from a clean
+clone of commit cf2860b with the locked limits compared (run 26) rebuilt release 1.1 and the
+ECO and gave SIGNOFF PASS on both levels of release 1.1 and on both levels' ECO configurations,
+with their `[frozen]` tables met, and every own check passed on both chips, flat timing at SS
+and FF in both modes included; `make handoff` then wrote and read back the views of both
+releases. The release commit adds the records of runs 25 and 26 and the documents to cf2860b and
+carries the tag `v1.2`. The release notes give the change, how the ECO was made and checked, its
+results and its open items.
 
 **Release 1.1 is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
 gave SIGNOFF PASS at both levels with the locked limits compared, and every one of the
@@ -25,7 +28,8 @@ included. `signoff/pending` is empty. Release 1.1 (commit a348084, tag `v1.1`) a
 documents to that commit. It keeps release 1.0's RTL, testbench and budgets and recovers its
 hold buffers at their causes: 5,952 over the chip in place of 32,964 (run 19). `make signoff`
 with `make handoff` from a clean clone of a348084 (run 21) gave the same results. The figures
-below come from run 20. The release notes (Froghopper-TSR release notes) list what changed and
+below are release 1.1's, from run 20; release 1.2's are in the release notes and the
+record of run 26. The release notes (Froghopper-TSR release notes) list what changed and
 what is thin, estimated or left out.
 
 ## Targets and results
@@ -103,7 +107,8 @@ which is the project's sign-off.
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
   checks, then release 1.2's ECO with its own sign-off of both levels and the own checks on
   the ECO'd chip (`make eco-signoff`). Its misses are the next work. Release 1.1's part took 61
-  minutes in run 20.
+  minutes in run 20; the whole, with release 1.2, took 113 minutes at 8 layout threads in
+  run 26.
 - `make eco-src` applies release 1.2's patch (`eco/release_1_2.patch`) to a copy of the RTL,
   model and testbench in `build/eco/src`; `make eco` synthesizes it, runs the ECO stage on
   release 1.1's routed partition and the flow's later stages in `build/eco/build`, a build
@@ -126,6 +131,8 @@ most of the hold buffers (run 19). Open, with figures and causes in the release 
 which nothing times (the top turns the router's noise repair off, and it would matter most on
 the spine and on the top's wires over the groups), `u_group_0`'s clock up to 29.6 ps late against
 48.8 ps allowed, the hold buffers whose causes remain, one surviving control mutant at the top,
-and DRC run on the sign-off's draw of windows only. `signoff/pending` holds any miss, and `runs/` holds the run
+and DRC run on the sign-off's draw of windows only; in release 1.2 also the lack of spare
+cells, the partition's setup margin (+12.3 ps against +21.4 ps), the residence's count three
+cycles old, and the window of a `PCR_OFFSET` write, whose check was not seen to fail on a fault. `signoff/pending` holds any miss, and `runs/` holds the run
 table (`runs/runs.csv`) and a record of each run that decided something. The tools, their
 versions and the step each runs are in `tools/README.rst`.
