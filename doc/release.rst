@@ -22,8 +22,8 @@ its levels with the own checks, applied the patch, ran the ECO on the rebuilt ro
 and gave SIGNOFF PASS on ``service_group_eco`` and ``froghopper_tsr_eco`` with their
 ``[frozen]`` tables met and every own check passing on the ECO'd chip. ``make handoff`` then
 wrote and read back the views of both releases in 69 s. Every figure of run 24 came out again.
-The release commit adds the records of runs 25 and 26 and the documents to cf2860b and carries
-the tag ``v1.2``.
+The release commit adds the records of runs 25 and 26 and the documents to cf2860b. It is
+commit 3915948 and carries the tag ``v1.2``.
 
 The first such run (run 25, commit aecc5a7) passed the same sign-off, but its ``make handoff``
 failed: make rebuilt both levels of release 1.1 a second time within one invocation (with the

@@ -7,7 +7,8 @@ run 25, with an empty build folder, from 03:31 to 05:25 (8 layout threads, sign-
 It ran without ``--record``, so each configuration's ``record`` check compared its figures with
 those recorded in runs 20 and 24. One invocation rebuilt release 1.1 from the RTL, signed off
 both levels with the own checks, applied the patch, ran the ECO on the rebuilt routed partition
-and signed off both ECO configurations with the own checks on the ECO'd chip.
+and signed off both ECO configurations with the own checks on the ECO'd chip. The release
+commit, 3915948 with the tag ``v1.2``, adds this record, run 25's and the documents to cf2860b.
 
 ::
 

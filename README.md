@@ -17,8 +17,8 @@ clone of commit cf2860b with the locked limits compared (run 26) rebuilt release
 ECO and gave SIGNOFF PASS on both levels of release 1.1 and on both levels' ECO configurations,
 with their `[frozen]` tables met, and every own check passed on both chips, flat timing at SS
 and FF in both modes included; `make handoff` then wrote and read back the views of both
-releases. The release commit adds the records of runs 25 and 26 and the documents to cf2860b and
-carries the tag `v1.2`. The release notes give the change, how the ECO was made and checked, its
+releases. Release 1.2 (commit 3915948, tag `v1.2`) adds the records of runs 25 and 26 and the
+documents to cf2860b. The release notes give the change, how the ECO was made and checked, its
 results and its open items.
 
 **Release 1.1 is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
