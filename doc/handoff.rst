@@ -27,13 +27,19 @@ and the top's under ``build/eco/build/froghopper_tsr/``, named as below. Against
    * - ``service_group``
      - GDS, both netlists, SPEF of every corner, timing views of every corner (the group's
        mean clock insertion moved from 267.9 to 268.2 ps at SS and from 163.0 to 163.1 ps at
-       FF)
-     - abstract (the same bytes as release 1.1's), SDC of both modes, which are written from
-       the same constraints
+       FF); the SDC of both modes in one respect only: their 728 port delays name as
+       ``-reference_pin`` the register nearest the tree's mean arrival, which is now
+       ``u_manager.next_slot[105]`` in place of ``next_slot[379]``
+     - abstract (the same bytes as release 1.1's)
    * - ``froghopper_tsr``
      - GDS, which merges the new groups; timing views, which take the groups' new views
      - the layout (the same bytes as release 1.1's DEF, checked by ``make eco-own-checks``),
-       and the netlists, SPEF, abstract and SDC, which are written from it
+       and the netlists, abstract and SDC, which are written from it (the same bytes); the
+       SPEF of every corner, which differs from release 1.1's in its date line only
+
+The table compares the checksums of the two manifests that run 27 wrote from a clean clone of
+release 1.2's commit; the top's SPEF and the partition's SDC, whose checksums differ, were also
+compared line by line.
 
 Views
 -----

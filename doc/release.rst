@@ -23,7 +23,8 @@ and gave SIGNOFF PASS on ``service_group_eco`` and ``froghopper_tsr_eco`` with t
 ``[frozen]`` tables met and every own check passing on the ECO'd chip. ``make handoff`` then
 wrote and read back the views of both releases in 69 s. Every figure of run 24 came out again.
 The release commit adds the records of runs 25 and 26 and the documents to cf2860b. It is
-commit 3915948 and carries the tag ``v1.2``.
+commit 3915948 and carries the tag ``v1.2``. ``make signoff`` and ``make handoff`` from a clean
+clone of 3915948 on a replacement machine (run 27) gave the same verdicts and figures.
 
 The first such run (run 25, commit aecc5a7) passed the same sign-off, but its ``make handoff``
 failed: make rebuilt both levels of release 1.1 a second time within one invocation (with the
@@ -150,15 +151,14 @@ count all passed on the ECO'd chip (``make eco-own-checks``). The ECO'd group's 
 insertion is 268.3 ps at SS and 163.1 ps at FF, and ``u_group_0`` is 29.8 ps late at SS
 against 48.8 ps allowed. ``make eco-handoff`` wrote and read back all 24 views of release 1.2.
 ``.ci/run``, which now also runs the patched bench, passed 9 of 9 steps in 737 s in a clean clone
-of commit 8601c9c with an empty HOME.
+of commit 8601c9c with an empty HOME (run 24), and in 729 s in a clean clone of the release
+commit 3915948 (run 27).
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are open, thin or unchecked in release 1.2; release 1.1's open items below still stand.
 
-- ``.ci/run`` last ran on commit 8601c9c (run 24: 9 of 9 steps in 737 s), before the
-  Makefile's change of run 25; it has not run on the release commit here.
 - Release 1.1 has no spare cells, so a later change can't be metal-only either.
 - The partition keeps less setup margin: +12.3 ps at SS against +21.4 ps, and flat timing +11.6
   ps against +33.3 ps. The worst paths are the ring stop's new read-data select and the

@@ -90,3 +90,9 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 26_release froghopper_tsr_eco,froghopper_tsr,ECO sign-off,45.2,,10.6,,0,1818.4
 26_release flat 1.1,froghopper_tsr flat,final,33.3,0.0,8.6,,,
 26_release flat 1.2,froghopper_tsr flat,final,11.6,0.0,8.7,,,
+27_release service_group,service_group,sign-off,21.4,,8.7,,0,3900.0
+27_release froghopper_tsr,froghopper_tsr,sign-off,52.4,,10.6,,0,1818.4
+27_release service_group_eco,service_group,ECO sign-off,12.3,,9.0,,0,3964.9
+27_release froghopper_tsr_eco,froghopper_tsr,ECO sign-off,45.2,,10.6,,0,1818.4
+27_release flat 1.1,froghopper_tsr flat,final,33.3,0.0,8.6,,,
+27_release flat 1.2,froghopper_tsr flat,final,11.6,0.0,8.7,,,

@@ -18,7 +18,8 @@ ECO and gave SIGNOFF PASS on both levels of release 1.1 and on both levels' ECO 
 with their `[frozen]` tables met, and every own check passed on both chips, flat timing at SS
 and FF in both modes included; `make handoff` then wrote and read back the views of both
 releases. Release 1.2 (commit 3915948, tag `v1.2`) adds the records of runs 25 and 26 and the
-documents to cf2860b. The release notes give the change, how the ECO was made and checked, its
+documents to cf2860b. `make signoff` with `make handoff` from a clean clone of 3915948 on a
+replacement machine (run 27) gave the same verdicts and figures. The release notes give the change, how the ECO was made and checked, its
 results and its open items.
 
 **Release 1.1 is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
@@ -93,8 +94,8 @@ which is the project's sign-off.
   mutant checks at both levels, the lock, design and bench checks of release 1.2's patched
   bench, the partition's flow through placement with its equivalence proof and floorplan
   checks, the top's synthesis, and the early sign-off of both levels. It passed 9 of 9 steps in
-  12 minutes (737 s) in a fresh clone of commit 8601c9c with an empty HOME (run 24), against
-  the 20 minutes aimed at.
+  12 minutes (729 s) in a fresh clone of release 1.2's commit 3915948 with an empty HOME (run
+  27), against the 20 minutes aimed at.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS, through
   each level's ECO stage on the routed database (`make eco-LEVEL`); `make place-LEVEL` stops
   at placement.
