@@ -160,6 +160,10 @@ Open items of release 1.2
 These are open, thin or unchecked in release 1.2; release 1.1's open items below still stand.
 
 - Release 1.1 has no spare cells, so a later change can't be metal-only either.
+- The hand-off notes at the release commit call the partition's SDC unchanged. Run 27 compared
+  the two releases' views and found both modes' SDC changed in the register that their port
+  delays name as reference pin, and the top's SPEF in its date line; the notes after the release
+  commit give both (Hand-off to chip integration, section Release 1.2).
 - The partition keeps less setup margin: +12.3 ps at SS against +21.4 ps, and flat timing +11.6
   ps against +33.3 ps. The worst paths are the ring stop's new read-data select and the
   offset's byte stages. Hold at FF stays at +9.0 ps in the partition and +8.7 ps flat, against

@@ -9,18 +9,18 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="placed top level"> <img src="doc/images/service_group.png" width="360" alt="placed service group">
 
-**Release 1.2 is signed off.** It adds the group register `PCR_OFFSET`, which adds the
-modulator bank's delay to each group's PCR correction, as a scripted ECO on release 1.1's
-signed-off partition (`eco/`, run 24): the top is release 1.1's layout to the byte, and the
-partition keeps its pins, outline and every base cell's place. One `make signoff` from a clean
-clone of commit cf2860b with the locked limits compared (run 26) rebuilt release 1.1 and the
-ECO and gave SIGNOFF PASS on both levels of release 1.1 and on both levels' ECO configurations,
-with their `[frozen]` tables met, and every own check passed on both chips, flat timing at SS
-and FF in both modes included; `make handoff` then wrote and read back the views of both
-releases. Release 1.2 (commit 3915948, tag `v1.2`) adds the records of runs 25 and 26 and the
-documents to cf2860b. `make signoff` with `make handoff` from a clean clone of 3915948 on a
-replacement machine (run 27) gave the same verdicts and figures. The release notes give the change, how the ECO was made and checked, its
-results and its open items.
+**Release 1.2 is signed off.** It adds the group register `PCR_OFFSET`, which adds the modulator
+bank's delay to each group's PCR correction, as a scripted ECO on release 1.1's signed-off
+partition (`eco/`, run 24): the top is release 1.1's layout to the byte, and the partition keeps
+its pins, outline and every base cell's place. One `make signoff` from a clean clone of commit
+cf2860b with the locked limits compared (run 26) rebuilt release 1.1 and the ECO and gave
+SIGNOFF PASS on both levels of release 1.1 and on both levels' ECO configurations, with their
+`[frozen]` tables met, and every own check passed on both chips, flat timing at SS and FF in
+both modes included; `make handoff` then wrote and read back the views of both releases. Release
+1.2 (commit 3915948, tag `v1.2`) adds the records of runs 25 and 26 and the documents to
+cf2860b. `make signoff` with `make handoff` from a clean clone of 3915948 on a replacement
+machine (run 27) gave the same verdicts and figures. The release notes give the change, how the
+ECO was made and checked, its results and its open items.
 
 **Release 1.1 is signed off.** `make signoff` from a clean clone of commit a6e3756 (run 20)
 gave SIGNOFF PASS at both levels with the locked limits compared, and every one of the
