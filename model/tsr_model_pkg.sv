@@ -210,6 +210,14 @@ package tsr_model_pkg;
     longint t_word46_accept;
   endclass
 
+  // PCR_OFFSET WRITES
+  // The new value holds for every word 0 accepted from t_end on, and may hold from t_start on.
+  class tsr_offset_write;
+    longint value;
+    longint t_start;                             // write address accepted
+    longint t_end;                               // cycle after the write response
+  endclass
+
   // SERVICE GROUP
   class tsr_group_model;
     int group;
@@ -226,6 +234,7 @@ package tsr_model_pkg;
     int could_drop_count;
     int decision_slack = 24;                     // cycles either side of the nominal decision
     int take_slack = 24;                         // pick to word 0 offered, at most
+    tsr_offset_write offset_writes[$];           // PCR_OFFSET since the last core reset, in order
 
     function new(int index);
       group = index;
@@ -243,6 +252,7 @@ package tsr_model_pkg;
       end
       all.delete();
       waiting.delete();
+      offset_writes.delete();
       misses = 0;
       hits = 0;
       aborted_hits = 0;
@@ -386,6 +396,19 @@ package tsr_model_pkg;
         if (!waiting[i].aborted)
           n++;
       return n;
+    endfunction
+
+    // Values that PCR_OFFSET may hold at a word 0 accepted at t: the settled one, then any being written.
+    function void offsets_at(longint t, ref longint values[$]);
+      longint settled = 0;
+      values.delete();
+      foreach (offset_writes[i])
+        if (offset_writes[i].t_end <= t)
+          settled = offset_writes[i].value;
+      values.push_back(settled);
+      foreach (offset_writes[i])
+        if (offset_writes[i].t_start <= t && offset_writes[i].t_end > t)
+          values.push_back(offset_writes[i].value);
     endfunction
 
     // Forget packets that left before the oldest undecided one arrived, to keep the bounds cheap.

@@ -5,6 +5,7 @@ module egress
   input  logic               clk,
   input  logic               rst_n,
   input  logic [31:0]        master_time,
+  input  logic [15:0]        pcr_offset,
 
   // pick from the pacer
   output logic               can_take,
@@ -114,6 +115,7 @@ module egress
     .start         (word_0_taken),
     .master_time   (master_time),
     .stamp         (head_data[127:96]),
+    .offset        (pcr_offset),
     .base_in       (head_data[47:15]),
     .extension_in  (head_data[8:0]),
     .done          (pcr_done),

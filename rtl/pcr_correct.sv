@@ -5,6 +5,7 @@ module pcr_correct (
   input  logic        start,            // word 0 accepted
   input  logic [31:0] master_time,
   input  logic [31:0] stamp,
+  input  logic [15:0] offset,           // master-time steps after the egress link
   input  logic [32:0] base_in,          // held from start to done
   input  logic [8:0]  extension_in,
   output logic        done,
@@ -14,6 +15,7 @@ module pcr_correct (
 
   logic        residence_valid, nine_valid, split_valid;
   logic [31:0] residence;
+  logic [31:0] time_ahead;                  // count plus offset
   logic [35:0] nine;
   logic [8:0]  fraction;
   logic [32:0] base_plain;
@@ -31,9 +33,14 @@ module pcr_correct (
     end
   end
 
+  // COUNT AHEAD
+  // The count plus the offset is registered here, so the residence takes a count one cycle old.
+  always_ff @(posedge clk)
+    time_ahead <= master_time + {16'd0, offset};
+
   // 75 r / 256 is below 300, so nine bits hold it.
   always_ff @(posedge clk) begin
-    residence  <= master_time - stamp;
+    residence  <= time_ahead - stamp;
     nine       <= {1'b0, residence, 3'b000} + {4'b0000, residence};
     fraction   <= 9'((17'd75 * {7'd0, nine[9:0]}) >> 8);
     base_plain <= base_in + {7'd0, nine[35:10]};

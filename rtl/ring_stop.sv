@@ -25,6 +25,7 @@ module ring_stop
   output logic [CHANNELS-1:0][SLOT_W-1:0]    cap,
   output logic [CHANNELS-1:0][RATE_W-1:0]    rate,
   output logic [CHANNELS-1:0][TOKEN_W-1:0]   depth,
+  output logic [15:0]                        pcr_offset,
 
   // table command, held until done
   output logic                               command_valid,
@@ -60,11 +61,12 @@ module ring_stop
   kind_t         kind_q;
   logic [CW-1:0] channel_q;
   logic          legal_q;
+  logic          offset_selected;           // PCR_OFFSET, decoded beside the older registers
 
   // DECODE
   kind_t         kind;
   logic [CW-1:0] channel;
-  logic          writable, legal;
+  logic          writable, legal, offset_here;
   logic [13:0]   channel_offset, enqueued_offset, tokens_offset;
 
   assign channel_offset  = in_q.addr - CHANNEL_BASE;
@@ -108,9 +110,11 @@ module ring_stop
 
   assign writable = kind inside {K_SCRATCH, K_INDEX, K_LOW, K_HIGH, K_COMMAND,
                                  K_CAP, K_RATE, K_DEPTH};
-  assign legal    = in_q.write ? writable && (kind != K_COMMAND || in_q.data == 32'd1
-                                              || in_q.data == 32'd2)
-                               : kind != K_NONE && kind != K_COMMAND;
+  assign offset_here = in_q.addr == 14'h003;
+  assign legal       = offset_here
+                       || (in_q.write ? writable && (kind != K_COMMAND || in_q.data == 32'd1
+                                                    || in_q.data == 32'd2)
+                                      : kind != K_NONE && kind != K_COMMAND);
 
   // FLIT HANDLING
   logic local_access, writing, table_start, table_load, respond;
@@ -139,6 +143,7 @@ module ring_stop
       kind_q         <= K_NONE;
       channel_q      <= '0;
       legal_q        <= 1'b0;
+      offset_selected <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -152,6 +157,7 @@ module ring_stop
             kind_q         <= kind;
             channel_q      <= channel;
             legal_q        <= legal;
+            offset_selected <= offset_here;
           end
         end
         ACCESS: begin
@@ -166,7 +172,7 @@ module ring_stop
   end
 
   // RESPONSE
-  logic [31:0] read_value;
+  logic [31:0] read_value, read_data;
   ring_t       response;
 
   always_comb begin
@@ -180,7 +186,7 @@ module ring_stop
       response.error = held_error | !legal_q;
     end else begin
       response.group = 4'd0;
-      response.data  = (held_write || !legal_q) ? 32'd0 : read_value;
+      response.data  = (held_write || !legal_q) ? 32'd0 : read_data;
       response.done  = 1'b1;
       response.error = !legal_q;
     end
@@ -244,6 +250,22 @@ module ring_stop
     else
       table_high <= table_load ? command_read_entry[63:32] : held_data;
   end
+
+  // PCR OFFSET
+  logic [15:0] offset_q;
+  logic        clk_offset;
+
+  clock_gate u_gate_offset  (.clk(clk), .enable((writing && offset_selected) || !rst_n),
+                             .test_enable(scan_en), .gated_clk(clk_offset));
+
+  always_ff @(posedge clk_offset) begin
+    if (!rst_n)
+      offset_q <= '0;
+    else
+      offset_q <= held_data[15:0];
+  end
+
+  assign pcr_offset = offset_q;
 
   assign command_valid = state == TABLE;
   assign command_write = held_data[0];
@@ -368,6 +390,9 @@ module ring_stop
       default:    read_value = 32'(tokens_here);
     endcase
   end
+
+  // The offset joins the read data after the register select.
+  assign read_data = offset_selected ? {16'd0, offset_q} : read_value;
 
   // ASSERTIONS
   // The checks wait for a first reset of the specified length, because the state before it is

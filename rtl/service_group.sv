@@ -36,6 +36,7 @@ module service_group
   logic [127:0] beat_data;
   logic [7:0]   beat_hash;
   logic [31:0]  beat_time, master_time;
+  logic [15:0]  pcr_offset;
   logic         time_step;
 
   bus_capture u_bus (
@@ -189,6 +190,7 @@ module service_group
     .clk           (clk),
     .rst_n         (rst_n),
     .master_time   (master_time),
+    .pcr_offset    (pcr_offset),
     .can_take      (can_take),
     .grant_valid   (grant_valid),
     .grant_channel (grant_channel),
@@ -229,6 +231,7 @@ module service_group
     .cap                (cap),
     .rate               (rate),
     .depth              (depth),
+    .pcr_offset         (pcr_offset),
     .command_valid      (command_valid),
     .command_write      (command_write),
     .command_way        (command_way),

@@ -329,6 +329,7 @@ module froghopper_tsr_tb;
   localparam int G_STATUS = 'h000;
   localparam int G_SCRATCH = 'h004;
   localparam int G_FREE_SLOTS = 'h008;
+  localparam int G_PCR_OFFSET = 'h00C;
   localparam int G_TABLE_INDEX = 'h010;
   localparam int G_TABLE_LO = 'h014;
   localparam int G_TABLE_HI = 'h018;
@@ -394,10 +395,14 @@ module froghopper_tsr_tb;
 
   axi_request_t axi_queue[$];
   int axi_ready_percent = 100;                   // bready and rready while a response is due
+  bit axi_hold_responses = 0;                    // bready and rready low
   int axi_issued = 0;
   int axi_completed = 0;
   logic [1:0] axi_resp_of[int];
   logic [31:0] axi_data_of[int];
+  longint axi_aw_edge_of[int];                   // clk edges of the handshakes, as the egress monitors count them
+  longint axi_w_edge_of[int];
+  longint axi_response_edge_of[int];
   int writes_open = 0;
   int reads_open = 0;
   longint last_aw_accept = -1;
@@ -428,6 +433,9 @@ module froghopper_tsr_tb;
       waited = 0;
       axi_resp_of[axi_completed] = 2'bxx;
       axi_data_of[axi_completed] = 'x;
+      axi_aw_edge_of[axi_completed] = -1;
+      axi_w_edge_of[axi_completed] = -1;
+      axi_response_edge_of[axi_completed] = -1;
       if (r.kind != AXI_READ) begin
         s_axi_awaddr = r.addr;
         s_axi_awprot = 3'(r.addr[4:2]);
@@ -444,8 +452,8 @@ module froghopper_tsr_tb;
         reads_open++;
       end
       while (!(write_answered && read_answered)) begin
-        s_axi_bready = axi_ready_percent >= 100 || $urandom_range(99) < axi_ready_percent;
-        s_axi_rready = axi_ready_percent >= 100 || $urandom_range(99) < axi_ready_percent;
+        s_axi_bready = !axi_hold_responses && (axi_ready_percent >= 100 || $urandom_range(99) < axi_ready_percent);
+        s_axi_rready = !axi_hold_responses && (axi_ready_percent >= 100 || $urandom_range(99) < axi_ready_percent);
         aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
         w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
         ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
@@ -471,15 +479,20 @@ module froghopper_tsr_tb;
           cut = 1;
           break;
         end
+        // The clk edge of a handshake is one below the cycle count seen here, after the edge.
         if (aw_fire) begin
           address_done = 1;
           last_aw_accept = acycle;
+          axi_aw_edge_of[axi_completed] = cycle - 1;
           s_axi_awvalid = 0;
         end
         if (w_fire) begin
           data_done = 1;
+          axi_w_edge_of[axi_completed] = cycle - 1;
           s_axi_wvalid = 0;
         end
+        if (b_fire || r_fire)
+          axi_response_edge_of[axi_completed] = cycle - 1;
         if (ar_fire) begin
           read_done = 1;
           last_ar_accept = acycle;
@@ -726,6 +739,8 @@ module froghopper_tsr_tb;
 
   // EGRESS SCOREBOARD
   int egress_matched = 0;
+  int pcr_offset_either = 0;                     // PCR packets whose word 0 met a PCR_OFFSET write
+  int pcr_offset_either_new = 0;
   longint last_egress = 0;
   int latency_min[GROUPS];
   bit check_latency = 0;
@@ -754,6 +769,7 @@ module froghopper_tsr_tb;
     bit matched = 0;
     ts_t expected;
     longint d_low, d_high;
+    longint offsets[$];
 
     last_egress = cycle;
     if (capture_mode) begin
@@ -800,19 +816,28 @@ module froghopper_tsr_tb;
     if (groups[g].drop_allowed(x))
       groups[g].could_drop_count++;
 
-    // content, with the PCR over the residence window
+    // content, with the PCR over the residence window and every PCR_OFFSET the group may hold
     expected = x.expected;
     if (ts_has_pcr(expected)) begin
       d_low = master_count(accept - HEADER_SLACK) - master_count(x.t_header + HEADER_SLACK);
       d_high = master_count(accept + HEADER_SLACK) - master_count(x.t_header - HEADER_SLACK);
       if (d_low < 0)
         d_low = 0;
-      for (longint d = d_low; d <= d_high && !matched; d++)
-        if (got === pcr_correct(expected, d))
-          matched = 1;
+      groups[g].offsets_at(accept, offsets);
+      foreach (offsets[k])
+        for (longint d = d_low; d <= d_high && !matched; d++)
+          if (got === pcr_correct(expected, d + offsets[k])) begin
+            matched = 1;
+            if (offsets.size() > 1) begin
+              pcr_offset_either++;
+              if (k > 0)
+                pcr_offset_either_new++;
+            end
+          end
       if (!matched)
-        fail($sformatf("eg%0d: packet %0d channel %0d PCR or content wrong for residence %0d to %0d: %s",
-                       g, id, channel, d_low, d_high, first_difference(got, pcr_correct(expected, d_low))));
+        fail($sformatf("eg%0d: packet %0d channel %0d PCR or content wrong for residence %0d to %0d and PCR_OFFSET %p: %s",
+                       g, id, channel, d_low, d_high, offsets,
+                       first_difference(got, pcr_correct(expected, d_low + offsets[offsets.size() - 1]))));
     end else if (got !== expected) begin
       fail($sformatf("eg%0d: packet %0d channel %0d content wrong: %s", g, id, channel, first_difference(got, expected)));
     end
@@ -1181,6 +1206,38 @@ module froghopper_tsr_tb;
       for (int g = 0; g < GROUPS; g++)
         if (block == BROADCAST || block == g)
           groups[g].cap[channel] = cap;
+    endtask
+
+
+    // The model takes the new value from the write address on and for certain after the response.
+    task automatic write_pcr_offset(int block, logic [31:0] value);
+      tsr_offset_write change[$];
+      int id;
+      for (int g = 0; g < GROUPS; g++)
+        if (block == BROADCAST || block == g) begin
+          tsr_offset_write w;
+          w = new();
+          w.value = value[15:0];
+          w.t_start = cycle;
+          w.t_end = 64'h7FFF_FFFF_FFFF_FFFF;
+          groups[g].offset_writes.push_back(w);
+          change.push_back(w);
+        end
+      id = axi_submit(AXI_WRITE, reg_addr(block, G_PCR_OFFSET), value, 4'hF);
+      wait (axi_completed > id);
+      if (axi_response_edge_of[id] < 0 || axi_resp_of[id] !== OKAY)
+        fail($sformatf("write of %h to PCR_OFFSET of block %0d: response %b", value, block, axi_resp_of[id]));
+      foreach (change[i]) begin
+        change[i].t_start = axi_aw_edge_of[id];
+        change[i].t_end = axi_response_edge_of[id] + 1;
+      end
+    endtask
+
+
+    task automatic expect_pcr_offsets(string step, logic [15:0] expected[GROUPS]);
+      for (int g = 0; g < GROUPS; g++)
+        read_expect(g, G_PCR_OFFSET, expected[g]);
+      note($sformatf("%s: PCR_OFFSET read back in every group", step));
     endtask
 
 
@@ -1814,8 +1871,9 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // The expected PCR is checked in every group, or in 'group' alone where the groups' offsets differ.
     task automatic pcr_case(int index, logic [32:0] base, logic [8:0] ext, int residence, logic [32:0] want_base,
-                            logic [8:0] want_ext);
+                            logic [8:0] want_ext, int group = -1);
       int earlier = mon_packets[0];
       ts_t p;
       for (int g = 0; g < GROUPS; g++)
@@ -1835,7 +1893,8 @@ module froghopper_tsr_tb;
         @(posedge clk);
       wait_cycles(4);
       for (int g = 0; g < GROUPS; g++)
-        if (pcr_base(last_packet_seen[g]) !== want_base || pcr_ext(last_packet_seen[g]) !== want_ext)
+        if ((group < 0 || g == group)
+            && (pcr_base(last_packet_seen[g]) !== want_base || pcr_ext(last_packet_seen[g]) !== want_ext))
           fail($sformatf("group %0d: residence %0d gave PCR %h/%0d, expected %h/%0d", g, residence,
                          pcr_base(last_packet_seen[g]), pcr_ext(last_packet_seen[g]), want_base, want_ext));
     endtask
@@ -1845,6 +1904,7 @@ module froghopper_tsr_tb;
       int s1, s2, s3;
       entry_t seen;
       ts_t p;
+      logic [15:0] offsets[GROUPS] = '{16'hFFFF, 16'h0001, 16'h0100, 16'h8000, 16'h00FF, 16'h1234, 16'hA5A5, 16'h7F00};
       start_up();
       open_pacing();
       s1 = stim.add_stream(1);
@@ -1916,8 +1976,34 @@ module froghopper_tsr_tb;
       pcr_case(s1, 33'h0_0000_1000, 9'd10, 114, 33'h0_0000_1001, 9'd10);
       pcr_case(s1, 33'h1_FFFF_FFFF, 9'd250, 300, 33'h0_0000_0002, 9'd141);
       pcr_case(s1, 33'h0_ABCD_0123, 9'd299, 700, 33'h0_ABCD_012A, 9'd44);
+
+      // a PCR_OFFSET of its own in every group, 0xFFFF in group 0 and 1 in group 1
+      foreach (offsets[g])
+        write_pcr_offset(g, {16'hDEAD, offsets[g]});
+      expect_pcr_offsets("offsets of each group", offsets);
+      pcr_case(s1, 33'h0_0000_1000, 9'd10, 0, 33'h0_0000_1240, 9'd7, 0);
+      pcr_case(s1, 33'h1_FFFF_FFFF, 9'd299, 3, 33'h0_0000_0000, 9'd9, 1);
+      pcr_case(s1, 33'h1_FFFF_FE00, 9'd200, 700, 33'h0_0000_0046, 9'd243, 0);
       mclk_auto = 1;
-      drain(0);
+
+      // PCR_OFFSET rewritten in steps of 1000 while packets leave every group
+      begin
+        int either = pcr_offset_either;
+        int either_new = pcr_offset_either_new;
+        wait_cycles(2 * mclk_period);
+        fork
+          for (int i = 0; i < 36; i++)
+            send_stream(i % 2, s1, stim.rng.range(0, 20), 2'b11, 0, 1);
+          for (int k = 0; k < 12; k++) begin
+            wait_cycles(stim.rng.range(40, 120));
+            write_pcr_offset(k % 9 == 8 ? BROADCAST : k % 9, 1000 * (k + 1));
+          end
+        join
+        wait_ingress_idle();
+        drain(0);
+        note($sformatf("PCR_OFFSET writes: %0d packets had word 0 accepted between write address and response, %0d of them took the new value",
+                       pcr_offset_either - either, pcr_offset_either_new - either_new));
+      end
       check_counters();
     endtask
 
@@ -2140,6 +2226,33 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // A PCR_OFFSET access whose response is on offer when rst_n falls. bready and rready are held low
+    // until well into the reset, so the handshake completes while rst_n is low.
+    task automatic response_through_core_reset(int kind, int block, logic [31:0] data, logic [31:0] expected);
+      int id;
+      axi_hold_responses = 1;
+      id = axi_submit(kind, reg_addr(block, G_PCR_OFFSET), data, 4'hF);
+      if (kind == AXI_READ)
+        wait (s_axi_rvalid === 1'b1);
+      else
+        wait (s_axi_bvalid === 1'b1);
+      fork
+        core_reset(24);
+        begin
+          wait_cycles(14);
+          axi_hold_responses = 0;
+        end
+      join
+      wait (axi_completed > id);
+      if (axi_response_edge_of[id] < 0 || axi_resp_of[id] !== OKAY || (kind == AXI_READ && axi_data_of[id] !== expected))
+        fail($sformatf("%s of PCR_OFFSET offered before rst_n fell answered %b with %h", kind == AXI_READ ? "read" : "write",
+                       axi_resp_of[id], axi_data_of[id]));
+      wait_tables_cleared();
+      if (axi_response_edge_of[id] >= core_release_cycle)
+        fail("the response was not taken while rst_n was low, so the case was not exercised");
+    endtask
+
+
     task automatic test_core_reset();
       int packets = 60 * scale / 100;
       int s[4];
@@ -2147,7 +2260,21 @@ module froghopper_tsr_tb;
       logic [1:0] resp;
       longint accepted;
       int miss_stream;
+      logic [15:0] offsets[GROUPS];
+      logic [15:0] cleared[GROUPS];
       start_up();
+
+      // responses on offer keep through rst_n, which clears PCR_OFFSET
+      foreach (offsets[g]) begin
+        offsets[g] = 16'h1C00 + 16'h0E1 * g;
+        cleared[g] = 0;
+        write_pcr_offset(g, offsets[g]);
+      end
+      response_through_core_reset(AXI_READ, 2, 0, offsets[2]);
+      expect_pcr_offsets("after rst_n with a read response on offer", cleared);
+      response_through_core_reset(AXI_WRITE, 5, 16'h0BAD, 0);
+      expect_pcr_offsets("after rst_n with a write response on offer", cleared);
+
       for (int i = 0; i < 4; i++) begin
         s[i] = stim.add_stream(i + 4);
         load_stream(BROADCAST, s[i]);
@@ -2155,6 +2282,8 @@ module froghopper_tsr_tb;
       miss_stream = stim.add_stream(9);
       open_pacing();
       write_expect(3, G_SCRATCH, 32'h1111_2222);
+      foreach (offsets[g])
+        write_pcr_offset(g, offsets[g]);
       for (int i = 0; i < packets; i++)
         send_stream(i % 2, s[stim.rng.range(0, 3)], stim.rng.range(0, 8), stim.rng.chance(30) ? 2'b11 : 2'b01, 0, 1);
       wait_cycles(400);
@@ -2188,10 +2317,8 @@ module froghopper_tsr_tb;
           rst_n = 1;
         end
         begin
-          axi_write(reg_addr(3, G_SCRATCH), 32'h3333_4444, resp);
+          write_pcr_offset(3, 32'h3333_4444);
           accepted = last_aw_accept;
-          if (resp !== OKAY)
-            fail("write held through rst_n was refused");
         end
       join
       note($sformatf("write held through rst_n accepted %0d aclk cycles after the release", accepted - core_release_cycle / 2));
@@ -2218,7 +2345,9 @@ module froghopper_tsr_tb;
         end
         note($sformatf("ingress ready first high %0d cycles after the release", first_ready_after_release - core_release_cycle));
       end
-      read_expect(3, G_SCRATCH, 32'h3333_4444);
+      read_expect(3, G_SCRATCH, 0);
+      cleared[3] = 16'h4444;
+      expect_pcr_offsets("after rst_n in mid-traffic", cleared);
       read_value(TOP, T_MASTER_TIME, value);
       if (longint'(value) > master_count(cycle) - master_count(core_release_cycle) + 1
           || longint'(value) + 2 < master_count(cycle) - master_count(core_release_cycle))
@@ -2249,12 +2378,17 @@ module froghopper_tsr_tb;
       int packets = 80 * scale / 100;
       logic [31:0] value;
       logic [1:0] resp;
+      logic [15:0] offsets[GROUPS];
       start_up();
       for (int c = 0; c < 8; c++)
         load_stream(BROADCAST, stim.add_stream(c));
       open_pacing();
       write_expect(0, G_SCRATCH, 32'hA0A0_0000);
       write_expect(7, G_SCRATCH, 32'h0707_0000);
+      foreach (offsets[g]) begin
+        offsets[g] = 16'h0400 * (g + 1) + 16'h0011 * g;
+        write_pcr_offset(g, offsets[g]);
+      end
       for (int i = 0; i < packets; i++)
         send_stream(i % 2, stim.rng.range(0, 7), stim.rng.range(0, 10), stim.rng.chance(30) ? 2'b11 : 2'b01, 0, 1);
       wait_cycles(300);
@@ -2273,6 +2407,7 @@ module froghopper_tsr_tb;
       if (resp !== OKAY || value !== 32'hA0A0_0000)
         fail($sformatf("first read after aresetn: %h (%b), expected A0A00000", value, resp));
       read_expect(7, G_SCRATCH, 32'h0707_BEEF);
+      expect_pcr_offsets("after aresetn during a write", offsets);
 
       // a read on its way when aresetn falls: its data never reaches the next access
       fork
@@ -2289,9 +2424,86 @@ module froghopper_tsr_tb;
         fail($sformatf("first write after aresetn answered %b", resp));
       read_expect(0, G_SCRATCH, 32'hA0A0_1111);
       read_expect(7, G_SCRATCH, 32'h0707_BEEF);
+
+      // A PCR_OFFSET write still on its way when aresetn falls, its address and data accepted at the
+      // third aclk edge before the fall, lands, and the first access after the release reads it.
+      // Its response is dropped, so the model allows either value until then.
+      begin
+        tsr_offset_write change = new();
+        int id;
+        change.value = 16'h3A98;
+        change.t_start = cycle;
+        change.t_end = 64'h7FFF_FFFF_FFFF_FFFF;
+        groups[6].offset_writes.push_back(change);
+        id = axi_submit(AXI_WRITE, reg_addr(6, G_PCR_OFFSET), 32'h0000_3A98, 4'hF);
+        begin
+          longint mark = last_aw_accept;
+          while (last_aw_accept == mark)
+            @(posedge aclk);
+          @(posedge aclk);
+          areset_pulse();
+        end
+        wait (axi_completed > id);
+        if (axi_aw_edge_of[id] < 0 || axi_w_edge_of[id] != axi_aw_edge_of[id] || axi_response_edge_of[id] >= 0)
+          fail("PCR_OFFSET write not accepted whole, or answered, before aresetn fell, so the case was not exercised");
+        change.t_start = axi_aw_edge_of[id];
+        id = axi_submit(AXI_READ, reg_addr(6, G_PCR_OFFSET), 0, 0);
+        wait (axi_completed > id);
+        if (axi_response_edge_of[id] < 0 || axi_resp_of[id] !== OKAY || axi_data_of[id] !== 32'h3A98)
+          fail($sformatf("first read of PCR_OFFSET after aresetn: %h (%b), expected 00003a98", axi_data_of[id],
+                         axi_resp_of[id]));
+        change.t_end = axi_response_edge_of[id] + 1;
+        offsets[6] = 16'h3A98;
+        expect_pcr_offsets("after aresetn during a PCR_OFFSET write", offsets);
+      end
       wait_ingress_idle();
       drain(0);
       check_counters();
+
+      // Both resets: aresetn falls with a write on its way, rst_n falls inside it and ends last. A
+      // PCR_OFFSET read offered while rst_n is still low is taken in the first aclk cycles after.
+      begin
+        int id;
+        logic [15:0] cleared[GROUPS];
+        foreach (cleared[g])
+          cleared[g] = 0;
+        id = axi_submit(AXI_WRITE, reg_addr(7, G_SCRATCH), 32'h0707_CAFE, 4'hF);
+        begin
+          longint mark = last_aw_accept;
+          while (last_aw_accept == mark)
+            @(posedge aclk);
+          #(period_ns * 0.3);
+          aresetn = 0;
+          wait_cycles(6);
+          #(period_ns * 0.3);
+          rst_n = 0;
+          wait_cycles(14);
+          #(period_ns * 0.3);
+          aresetn = 1;
+        end
+        id = axi_submit(AXI_READ, reg_addr(5, G_PCR_OFFSET), 0, 0);
+        wait_cycles(10);
+        #(period_ns * 0.4);
+        rst_n = 1;
+        wait (axi_completed > id);
+        if (axi_response_edge_of[id] < 0 || axi_resp_of[id] !== OKAY || axi_data_of[id] !== 0)
+          fail($sformatf("first read of PCR_OFFSET after both resets: %h (%b), expected 0", axi_data_of[id],
+                         axi_resp_of[id]));
+        note($sformatf("read after both resets accepted %0d aclk cycles after rst_n rose", last_ar_accept - core_release_cycle / 2));
+        if (last_ar_accept - core_release_cycle / 2 > 4)
+          fail("read after both resets was not accepted in the first aclk cycles after rst_n rose");
+        expect_pcr_offsets("after both resets", cleared);
+        wait_tables_cleared();
+        for (int c = 0; c < 8; c++)
+          load_stream(BROADCAST, c);
+        open_pacing();
+        write_pcr_offset(BROADCAST, 16'h2710);
+        for (int i = 0; i < 16; i++)
+          send_stream(i % 2, i % 8, 0, 2'b11, 0, 1);
+        wait_ingress_idle();
+        drain(0);
+        check_equal("packets left in the model after both resets", pending_packets(), 0);
+      end
     endtask
 
 
@@ -2500,6 +2712,7 @@ module froghopper_tsr_tb;
         check_ro(g, G_STATUS, 1);
         check_rw(g, G_SCRATCH, 32'hFFFF_FFFF, 0);
         check_ro(g, G_FREE_SLOTS, SLOTS);
+        check_rw(g, G_PCR_OFFSET, 32'hFFFF, 0);
         check_rw(g, G_TABLE_INDEX, 32'h1FF, 0);
         check_rw(g, G_TABLE_LO, 32'hFFFF_FFFF, 0);
         check_rw(g, G_TABLE_HI, 32'hFFFF_FFFF, 0);
@@ -2531,7 +2744,7 @@ module froghopper_tsr_tb;
       read_expect(4, G_SCRATCH, 32'h4444_4444);
       read_expect(TOP, T_SCRATCH, 0);
       begin
-        int group_holes[8] = '{'h00C, 'h030, 'h0FC, 'h400 + 'h10 * CHANNELS, 'h800 + 4 * CHANNELS, 'hC00 + 4 * CHANNELS, 'h8000, 'hFFFC};
+        int group_holes[7] = '{'h030, 'h0FC, 'h400 + 'h10 * CHANNELS, 'h800 + 4 * CHANNELS, 'hC00 + 4 * CHANNELS, 'h8000, 'hFFFC};
         int top_holes[4] = '{'h030, 'h034, 'h100, 'hFFFC};
         foreach (group_holes[i]) begin
           read_expect(2, group_holes[i], 0, SLVERR);
@@ -2566,6 +2779,17 @@ module froghopper_tsr_tb;
         read_expect(g, G_FREE_SLOTS, SLOTS);
       end
       write_expect(BROADCAST, g_cap(2), SLOTS);
+
+      // PCR_OFFSET: broadcast, one group apart, a partial strobe refused
+      write_expect(BROADCAST, G_PCR_OFFSET, 32'h8421_A5C3);
+      write_expect(4, G_PCR_OFFSET + 2, 32'h7BDE_5A3C);
+      write_expect(4, G_PCR_OFFSET, 32'h0000_FFFF, SLVERR, 4'b0011);
+      write_expect(BROADCAST, G_PCR_OFFSET, 32'h0000_FFFF, SLVERR, 4'b1101);
+      for (int g = 0; g < GROUPS; g++)
+        read_expect(g, G_PCR_OFFSET, g == 4 ? 32'h5A3C : 32'hA5C3);
+      write_read_same_edge(3, G_PCR_OFFSET, 32'h0000_C35A);
+      write_expect(BROADCAST, G_PCR_OFFSET, 0);
+      read_expect(3, G_PCR_OFFSET, 0);
 
       // ordering
       for (int g = 0; g < GROUPS; g++) begin
@@ -2621,6 +2845,7 @@ module froghopper_tsr_tb;
     mclk_auto = 1;
     mclk_requests = 0;
     axi_ready_percent = 100;
+    axi_hold_responses = 0;
     capture_mode = 0;
     check_latency = 0;
     ing_hold[0] = 0;
