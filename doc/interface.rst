@@ -308,9 +308,11 @@ The arrival stamp is the master-time count when the header beat is accepted at i
 The residence ``d`` is the count when word 0 is accepted at egress less the stamp, plus the
 group's ``PCR_OFFSET``, modulo 2^32. ``PCR_OFFSET`` (added in release 1.2) stands for the
 fixed delay of the modulator bank after the egress link, which differs between the chip's
-configurations. A packet uses the count and the value of ``PCR_OFFSET`` of three cycles
-before its word 0 is accepted, which the tolerance on the count below covers. At its reset value
-of 0 every packet leaves as in release 1.1.
+configurations. The count plus ``PCR_OFFSET`` is registered once a cycle, so a packet uses
+the count and the ``PCR_OFFSET`` value of the ``clk`` cycle before the one in which its word 0
+is accepted: one cycle older than the count that release 1.1 used, and two cycles younger than
+release 1.2's. The tolerance on the count below covers it. At its reset value of 0 every packet
+leaves as in release 1.1.
 
 A packet carries PCR when its adaptation field control is 10 or 11, its adaptation field
 length (transport byte 4) is not 0, and the PCR flag (bit 4 of transport byte 5) is 1.
@@ -629,7 +631,7 @@ Contention
      - the write first, then the read
    * - software writes ``PCR_OFFSET`` while a packet of that group is between word 0
        acceptance and its correction (added in release 1.2)
-     - the packet keeps the value held three cycles before its word 0 acceptance. At the ports, a
+     - the packet keeps the value held in the cycle before its word 0 acceptance. At the ports, a
        packet whose word 0 is accepted after the write response uses the new value, one
        whose word 0 was accepted before the write address uses the old one, and one in
        between either. A write to group 15 lands in each group at its own time, so in

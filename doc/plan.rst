@@ -391,12 +391,11 @@ views are typical only), 30 ps setup and 8 ps hold uncertainty.
      - 218 ps access x 1.1 + compare of 29 bits and a 2-way select, about 510 ps
    * - buffer read to PCR adder
      - SRAM output registered first, then two stages of constant multiplies and adds
-   * - offset stages (release 1.2)
-     - count plus ``PCR_OFFSET`` added a byte a stage over three cycles ahead of the
-       residence, which keeps its two operands and its routed subtractor. A third operand in
-       the residence stage would have left an estimated 27 to 43 ps, and the adder that
-       synthesis gave it missed by 593 ps once placed as an ECO; one stage of 32 bits missed
-       by 460 ps and two of 16 by 474 ps (run 24). The ECO'd partition keeps +12.3 ps at SS
+   * - count plus offset
+     - master-time count plus ``PCR_OFFSET``, 32 bits, registered in ``pcr_correct`` one cycle
+       ahead of the residence, which keeps two operands. Release 1.2's ECO split this add a
+       byte a stage over three cycles, because as a patch on the routed partition one 32-bit
+       stage missed by 460 ps (run 24); laid out with the rest it is one stage
    * - spine source to farthest tap
      - about 580 ps
    * - pacer pick
@@ -493,6 +492,105 @@ Scan and test
   west edge, and the top has 16 of its own, so ``scan_in`` and ``scan_out`` are 176 bits.
 - Clock gates carry ``scan_en`` on their test enable.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. Release 1.2's change could not be: it needed a 16-bit register and an adder,
+and no cell was free. Spares cannot make a change of that size either, and are sized for the
+usual late fixes of control logic.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - flip a polarity, drop or add a term of a decode or an enable
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+   * - a condition of two AND-OR levels (a same-cycle rule, a new qualifier)
+     - ``AOI22x1``, ``OAI22x1``
+   * - compare or parity of a bit, toggle of a counter bit
+     - ``XOR2x1``
+   * - a 2:1 select, a hold on a spare flop (the kit has no multiplexer cell)
+     - ``AO22x1`` with a spare inverter on its select
+   * - a pipeline stage, a delayed strobe, a new state bit
+     - ``SDFHx1``, the registers' scan flop
+   * - a new net across a unit, or one with many loads
+     - ``BUFx2``, ``BUFx4``
+
+A typical control fix, a condition gated by a new state bit that holds until cleared, takes
+one flop, one AO22 and its inverter, and two or three gates. A fix on a 7-bit slot index (a
+bypass of one value) takes seven selects. So one group serves the first kind, and the second
+needs several groups of one unit within reach.
+
+Groups
+~~~~~~
+
+A group is 16 cells: two ``INVx2``, one ``BUFx2``, one ``BUFx4``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``, two ``SDFHx1``
+and two ``TIELOx1``, which tie every input low. All are LVT, the flavour of the flops and the
+clock tree, so a fix near the clock period is not slowed by its spares, and none adds to the
+SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - share of the level's cells
+     - reach
+   * - ``service_group``
+     - 35
+     - 560
+     - SG_SHARE
+     - SG_REACH
+   * - ``froghopper_tsr``
+     - 20
+     - 320
+     - TOP_SHARE
+     - TOP_REACH
+
+We started from 2.5% of release 1.1's cells (22,277 in the partition, 12,494 at the top) and
+kept it, because it gives every unit of the partition at least two groups, the ring stop and
+the buffer manager enough for a seven-bit fix within reach, and one group beside each group's
+tap on the spine. Reach is the distance from any register of the level to the nearest group.
+A fix within it adds at most twice that in wire, about 10 ps on M4 and M5 at 25 um, which the
+partition's setup margin covers on all but its worst paths.
+
+- Placement: the insertion script (``flow/lib/spares.tcl``) runs after global placement and
+  scan stitching. It finds the units by query, the first part of each register's name, gives
+  each unit groups in proportion to its registers, splits the unit's register places into
+  that many clusters by halving along the longer side, and puts a group at each cluster's
+  centre. Detailed placement then legalizes them, and they count in the level's cells and
+  utilization.
+- Inputs and outputs: every input is tied low by its group's tie cells, and no output is
+  connected, so no compared point of the equivalence checks changes. The sign-off's structure
+  check lists their constant outputs under ``[[allow]]``.
+- Flops: their clock pin joins ``clk`` before the clock tree is built, so the tree balances
+  them and they are timed (a flop with a tied clock is an unclocked register). Data, scan
+  enable and scan input are tied low, so they need no hold buffer. They have no reset, like
+  every register here; a fix builds its reset from spare gates. ``aclk`` gets none, since the
+  bridge is small.
+- Scan: spare flops are on no chain, and both stitches skip them. A fix that takes a spare
+  flop into a chain joins its scan input to the chain's previous flop and its scan enable to
+  ``scan_en``, all in metal, and the scan shift simulation is run again.
+- Taking a spare flop into a gated domain moves its clock pin to the gate's output, which
+  leaves it off the tree's balance. Its skew must then be timed by the fix's sign-off.
+- ``dont_touch`` on every spare and its tie nets keeps repair, resizing and hold buffering off
+  them.
+- Names: every spare is ``spare_gNN_KIND_I`` (group, kind, index), and scripts find spares
+  by the prefix ``spare_`` alone.
+- A metal-only ECO on them keeps ``base_layers`` frozen. The cells that it takes are listed
+  under ``except`` by the ECO stage that changed them, in a file that names its generator, or
+  as the pattern ``spare_*`` with its reason, never typed from a report.
+
+An own check (``make check-spares``, in CI's floorplan check and on both final layouts) holds
+the count and kinds of every group, every input tied, no output loaded, and the reach.
+
 RTL freeze
 ----------
 
@@ -529,10 +627,18 @@ RTL changes after freeze:
      - the top's gate-level simulation failed from two random starts, where a short pulse from
        the reset stages armed a group assertion early (run 13)
    * - release 1.2
-     - group register ``PCR_OFFSET`` added to the residence of every packet (patch in
-       ``eco/``, applied to a copy; release 1.1's RTL is unchanged)
+     - group register ``PCR_OFFSET`` added to the residence of every packet (patch on release
+       1.1, applied to a copy; release 1.1's RTL is unchanged)
      - the modulator bank adds a delay after the egress link that differs between the chip's
        configurations
+   * - 80302fc (release 2.0)
+     - release 1.2's change folded into the RTL, the model and the bench. The ring stop's
+       register, its decode and read path are the patch's. The count plus ``PCR_OFFSET`` is one
+       32-bit register stage of ``pcr_correct`` in place of the ECO's three byte stages, so a
+       packet uses the count and offset of the cycle before its word 0 acceptance
+     - release 1.2's change and its review cases 34 to 38 stand for the next tape-out, whose
+       base is laid out anew. The ECO left setup at +12.3 ps against +21.4 ps, a count three
+       cycles old and no spare cells (release 1.2's open items)
 
 Sign-off
 --------
