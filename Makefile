@@ -39,8 +39,6 @@ $(BUILD)/stamps/built/%.sha256: $(BUILD)/% FORCE
 
 RTL_PACKAGE := rtl/tsr_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-# The simulation checks may take another copy of the RTL (release 1.2's patched one).
-SIM_RTL_FILES ?= $(RTL_FILES)
 
 export PLATFORM_DIR PRIMARY_TAG TAP_CELL PORT_BUFFER_CELL SCAN_FLOP_PATTERN CLOCK_GATE_CELL
 export TECH_LEF SC_LEF MACRO_LEF_FILES MACRO_LIB_FILES PNR_DONT_USE
@@ -369,7 +367,7 @@ froghopper_tsr_SCAN_NEEDS := $(BUILD)/froghopper_tsr/3_place.odb $(BUILD)/servic
 # is the flit's valid bit. The top runs with the RTL of its groups.
 service_group_RESET_OPTIONS := --clock clk=488 --reset rst_n --from-edge 1 --control-bit 'ring_out_flit[53]'
 froghopper_tsr_RESET_OPTIONS := --clock clk=488 --clock aclk=976 --reset rst_n --reset aresetn --from-edge 5 \
-    $(addprefix --source ,$(filter-out %/froghopper_tsr.sv rtl/froghopper_tsr.sv,$(SIM_RTL_FILES)))
+    $(addprefix --source ,$(filter-out %/froghopper_tsr.sv rtl/froghopper_tsr.sv,$(RTL_FILES)))
 
 define simulation_rules
 .PHONY: scan-sim-$(1) reset-sim-$(1)
@@ -386,7 +384,7 @@ endef
 $(eval $(call simulation_rules,service_group))
 $(eval $(call simulation_rules,froghopper_tsr))
 
-LATENCY_SOURCES = $(SIM_RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
+LATENCY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
 
 .PHONY: latency-check sim-checks test-sim-checks
 latency-check:
@@ -525,6 +523,16 @@ test-clock-check:
 	$(call clock_expect,no_partition,2,CANNOT RUN clock tree check: CLOCK_PARTITION_RESULT: cannot read,froghopper_tsr,); \
 	exit $$failed
 
+# SLVT SHARE
+# Each level's share on its final netlist, which is the figure that the release notes give.
+.PHONY: slvt-share
+slvt-share:
+	@echo "service_group: $(BUILD)/service_group/6_final.v"
+	@python3 scripts/cell_share.py --netlist $(BUILD)/service_group/6_final.v --limit-slvt $(SLVT_LIMIT) $(SLOW_LIB_FILES)
+	@echo "froghopper_tsr: $(BUILD)/froghopper_tsr/6_final.v"
+	@python3 scripts/cell_share.py --netlist $(BUILD)/froghopper_tsr/6_final.v --limit-slvt $(SLVT_LIMIT) \
+	    --block service_group $(SLOW_LIB_FILES)
+
 # HOLD BUFFERS
 # Each level's hold buffers counted by the pin that their chain ends on, from the final netlists.
 # The report stops on a netlist that it cannot read or a buffer that drives nothing.
@@ -561,11 +569,10 @@ signoff:
 	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
-OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing hold-buffers
+OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing hold-buffers slvt-share
 own-checks:
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
@@ -741,4 +748,3 @@ test-handoff: export READ_UNTIMED =
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_LIBS_$(corner) = $(call handoff_libs,service_group,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_SPEF_$(corner) = $(HANDOFF_DIR)/service_group/service_group_$($(corner)_SPEF).spef))
 
-include eco/eco.mk
