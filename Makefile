@@ -617,7 +617,8 @@ handoff_views = $(BUILD)/$(1)/views/$(1).lef:$(BUILD)/$(1)/logs/views_lef_read.l
     $(HANDOFF_DIR)/$(1)/$(1).v:$(HANDOFF_DIR)/$(1)/logs/netlist_read.log \
     $(HANDOFF_DIR)/$(1)/$(1).physical.v:$(HANDOFF_DIR)/$(1)/logs/physical_read.log \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$($(corner)_SPEF).spef:$(HANDOFF_DIR)/$(1)/logs/spef_$($(corner)_SPEF)_read.log) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc:$(HANDOFF_DIR)/$(1)/logs/sdc_$(mode)_read.log)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc:$(HANDOFF_DIR)/$(1)/logs/sdc_$(mode)_read.log) \
+    $(HANDOFF_DIR)/$(1)/$(1).spares.tsv:$(HANDOFF_DIR)/$(1)/logs/spares_read.log
 
 define handoff_rules
 .PHONY: handoff-$(1)
@@ -640,6 +641,14 @@ $(HANDOFF_DIR)/$(1)/$(1).v: export HANDOFF_VIEW = netlist
 $(HANDOFF_DIR)/$(1)/$(1).v: export HANDOFF_OUT = $(HANDOFF_DIR)/$(1)/$(1).v
 $(HANDOFF_DIR)/$(1)/$(1).physical.v: export HANDOFF_VIEW = physical
 $(HANDOFF_DIR)/$(1)/$(1).physical.v: export HANDOFF_OUT = $(HANDOFF_DIR)/$(1)/$(1).physical.v
+
+# SPARE CELLS
+# Name, group, kind, cell, place and clock net of every spare cell, from the final DEF, and
+# read back against it.
+$(HANDOFF_DIR)/$(1)/$(1).spares.tsv: $(call built,$(BUILD)/$(1)/6_final.odb) $(call content,scripts/spare_list.py)
+	mkdir -p $$(@D)
+	python3 scripts/spare_list.py --def $(BUILD)/$(1)/6_final.def --out $$@
+	$$(call run_logged,handoff/$(1),spares_read,python3 scripts/spare_list.py --def $(BUILD)/$(1)/6_final.def --check $$@)
 
 # GDS
 $(HANDOFF_DIR)/$(1)/gds.txt: $(call built,$(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).lef) \
@@ -723,7 +732,8 @@ test-handoff: handoff-service_group
 	mkdir -p $(HANDOFF_TESTS)
 	$(PYTHON_EXE) tests/cases/handoff_bad_inputs.py --out $(HANDOFF_TESTS) --level service_group \
 	    --lef $(VIEW_DIR)/service_group.lef --lib $(VIEW_DIR)/service_group_slow.lib \
-	    --spef $(HANDOFF_DIR)/service_group/service_group_SS.spef --sdc $(HANDOFF_DIR)/service_group/service_group.func.sdc
+	    --spef $(HANDOFF_DIR)/service_group/service_group_SS.spef --sdc $(HANDOFF_DIR)/service_group/service_group.func.sdc \
+	    --spares $(HANDOFF_DIR)/service_group/service_group.spares.tsv
 	failed=0; \
 	$(call handoff_expect,lef_truncated,FAIL read-back lef truncated.lef: read_lef,READ_CHECK=lef READ_FILE=$(HANDOFF_TESTS)/truncated.lef $(handoff_read)); \
 	$(call handoff_expect,liberty_truncated,FAIL read-back liberty truncated.lib: read_liberty,READ_CHECK=liberty READ_FILE=$(HANDOFF_TESTS)/truncated.lib $(handoff_read)); \
@@ -735,6 +745,8 @@ test-handoff: handoff-service_group
 	$(call handoff_expect,sdc_no_reference,slacks differ from the writer,READ_CHECK=sdc READ_FILE=$(HANDOFF_TESTS)/no_reference.sdc READ_SLACK=$(HANDOFF_DIR)/service_group/service_group.func.slack.tsv $(handoff_read)); \
 	$(call handoff_expect,gds_other_top,expected service_group alone,$(handoff_gds) --gds $(HANDOFF_TESTS)/other_top.gds); \
 	$(call handoff_expect,gds_empty_top,has no content,$(handoff_gds) --gds $(HANDOFF_TESTS)/empty_top.gds); \
+	$(call handoff_expect,spares_dropped,is in the layout and not in the list,python3 scripts/spare_list.py --def $(BUILD)/service_group/6_final.def --check $(HANDOFF_TESTS)/dropped.spares.tsv); \
+	$(call handoff_expect,spares_moved,listed,python3 scripts/spare_list.py --def $(BUILD)/service_group/6_final.def --check $(HANDOFF_TESTS)/moved.spares.tsv); \
 	exit $$failed
 
 test-handoff: export DESIGN_NAME = service_group

@@ -34,6 +34,22 @@ def drop_reference_pins(source, target):
         handle.write(text)
 
 
+# One spare dropped from the list, and one listed a row higher than it is placed.
+def bad_spare_lists(source, dropped, moved):
+    with open(source) as handle:
+        lines = handle.readlines()
+    rows = [index for index, line in enumerate(lines) if line.startswith("spare_")]
+    if len(rows) < 2:
+        raise SystemExit(f"no spare rows in {source}")
+    with open(dropped, "w") as handle:
+        handle.writelines(lines[:rows[0]] + lines[rows[0] + 1:])
+    fields = lines[rows[1]].rstrip("\n").split("\t")
+    fields[5] = f"{float(fields[5]) + 0.27:.3f}"
+    lines[rows[1]] = "\t".join(fields) + "\n"
+    with open(moved, "w") as handle:
+        handle.writelines(lines)
+
+
 def write_gds(target, name, with_box):
     layout = db.Layout()
     layout.dbu = 0.00025
@@ -51,6 +67,7 @@ def main():
     parser.add_argument("--lib", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spares", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -60,6 +77,8 @@ def main():
     drop_reference_pins(args.sdc, os.path.join(args.out, "no_reference.sdc"))
     write_gds(os.path.join(args.out, "other_top.gds"), "other", True)
     write_gds(os.path.join(args.out, "empty_top.gds"), args.level, False)
+    bad_spare_lists(args.spares, os.path.join(args.out, "dropped.spares.tsv"),
+                    os.path.join(args.out, "moved.spares.tsv"))
 
 
 if __name__ == "__main__":
