@@ -1900,6 +1900,49 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // A PCR packet waits at word 0 in every group while PCR_OFFSET is written, and egress takes word 0
+    // at the first clk edge after the write response, the earliest edge at which the new value is due.
+    // bready stays high, so the response follows the write as closely as the bridge allows.
+    task automatic offset_at_response(int index, int block, logic [15:0] value);
+      int earlier[GROUPS];
+      longint due;
+      for (int g = 0; g < GROUPS; g++) begin
+        eg_stall[g] = 1;
+        earlier[g] = mon_packets[g];
+      end
+      send_stream(0, index, 0, 2'b11, 0, 1);
+      wait_ingress_idle();
+      wait_cycles(60);
+
+      // bvalid rises at an aclk edge and is taken at the next one, two clk edges on. Egress ready
+      // is raised at that edge, so word 0 goes at the edge after.
+      fork
+        write_pcr_offset(block, value);
+        begin
+          do begin
+            @(posedge clk);
+            #(period_ns * 0.3);
+          end while (s_axi_bvalid !== 1'b1);
+          if (aclk) begin
+            @(posedge clk);
+            #(period_ns * 0.3);
+          end
+          for (int g = 0; g < GROUPS; g++)
+            eg_stall[g] = 0;
+        end
+      join
+      for (int i = 0; i < 200 && mon_packets[GROUPS - 1] == earlier[GROUPS - 1]; i++)
+        @(posedge clk);
+      wait_cycles(4);
+
+      due = groups[block == BROADCAST ? 0 : block].offset_writes[$].t_end;
+      for (int g = 0; g < GROUPS; g++)
+        if (mon_packets[g] != earlier[g] + 1 || mon_word0_accept[g] != due)
+          fail($sformatf("group %0d: word 0 accepted at %0d, not at %0d right after the PCR_OFFSET response, so the case was not exercised",
+                         g, mon_word0_accept[g], due));
+    endtask
+
+
     task automatic test_pcr();
       int s1, s2, s3;
       entry_t seen;
@@ -2004,6 +2047,11 @@ module froghopper_tsr_tb;
         note($sformatf("PCR_OFFSET writes: %0d packets had word 0 accepted between write address and response, %0d of them took the new value",
                        pcr_offset_either - either, pcr_offset_either_new - either_new));
       end
+
+      // word 0 right after the response: a broadcast write, then the last group and the first
+      offset_at_response(s1, BROADCAST, 16'h5A5A);
+      offset_at_response(s1, GROUPS - 1, 16'h0F0F);
+      offset_at_response(s1, 0, 16'hC3C3);
       check_counters();
     endtask
 
