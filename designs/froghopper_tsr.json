@@ -76,7 +76,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=latency",
+      "+test=latency,counter_carry",
       "+test=registers,enqueue_count"
     ]
   },

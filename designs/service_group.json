@@ -65,7 +65,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=latency",
+      "+test=latency,counter_carry",
       "+test=registers,enqueue_count"
     ],
     "instance": "dut.u_group_0"

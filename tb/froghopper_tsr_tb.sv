@@ -1094,6 +1094,11 @@ module froghopper_tsr_tb;
     return (5 * g) % CHANNELS;
   endfunction
 
+  // 14. EVENT COUNTERS PAST BIT 16
+  // The high half of an event counter moves only at the 65,536th event. A stray beat and a master-clock
+  // step each take two cycles at the least, so the run spends about 131,000 cycles on them.
+  localparam int CARRY_EVENTS = 65540;
+
   // TEST SEQUENCES
   class tsr_bench;
 
@@ -2666,6 +2671,41 @@ module froghopper_tsr_tb;
     endtask
 
 
+    // Stray beats back to back on both ports while mclk_sync toggles every cycle, so that both
+    // PORTn_STRAY_BEATS and MASTER_TIME carry into their high half in one window.
+    task automatic test_counter_carry();
+      int events = CARRY_EVENTS * scale / 100;
+      logic [31:0] time_start, time_end;
+      beat_t b;
+      start_up();
+      mclk_auto = 0;
+      wait_cycles(8);
+      read_value(TOP, T_MASTER_TIME, time_start);
+      watchdog_end = cycle + watchdog + 2 * events;
+
+      b.sop = 0;
+      b.eop = 0;
+      b.gap = 0;
+      for (int i = 0; i < events; i++) begin
+        b.data = {4{32'(i)}};
+        push_beat(0, b);
+        push_beat(1, b);
+      end
+      mclk_requests = events;
+      wait (mclk_requests == 0);
+      wait_ingress_idle();
+      wait_cycles(8);
+
+      if (events < 65536)
+        note($sformatf("%0d events do not reach the high half of the counters", events));
+      read_value(TOP, T_MASTER_TIME, time_end);
+      check_equal("MASTER_TIME steps over the burst", longint'(time_end - time_start), events);
+      check_equal("stray beats seen at port 0", port_stray_beats[0], events);
+      check_equal("stray beats seen at port 1", port_stray_beats[1], events);
+      check_counters();
+    endtask
+
+
     task automatic write_read_same_edge(int block, int offset, logic [31:0] data);
       int id = axi_submit(AXI_WRITE_READ, reg_addr(block, offset), data, 4'hF);
       wait (axi_completed > id);
@@ -2951,6 +2991,7 @@ module froghopper_tsr_tb;
         "latency": bench.test_latency();
         "registers": bench.test_registers();
         "enqueue_count": bench.test_enqueue_count();
+        "counter_carry": bench.test_counter_carry();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (tests.size() > 1)
