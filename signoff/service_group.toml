@@ -93,3 +93,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/cases/pcr_offset_not_added.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_high_byte_dropped.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_no_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_axi_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_read_zero.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_one_packet_late.patch"
+fails = "bench:run/test=core_reset"
