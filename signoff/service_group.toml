@@ -118,3 +118,7 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/cases/pcr_offset_one_packet_late.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/bench_offset_release_late.patch"
+fails = "bench:run/test=pcr"
