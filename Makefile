@@ -103,7 +103,8 @@ $(BUILD)/$(1)/2_floorplan.odb: $(call built,$(BUILD)/$(1)/1_synth.v) $(call cont
     $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
 
-$(BUILD)/$(1)/3_1_global.odb: $(call built,$(BUILD)/$(1)/2_floorplan.odb) $(call content,flow/$(1)/global_place.tcl) $$($(1)_FLOW_FILES)
+$(BUILD)/$(1)/3_1_global.odb: $(call built,$(BUILD)/$(1)/2_floorplan.odb) $(call content,flow/$(1)/global_place.tcl flow/lib/spares.tcl) \
+    $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),3_1_global,flow/$(1)/global_place.tcl)
 
 $(BUILD)/$(1)/3_place.odb: $(call built,$(BUILD)/$(1)/3_1_global.odb) $(call content,flow/$(1)/detail_place.tcl) $$($(1)_FLOW_FILES)

@@ -53,6 +53,9 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+set spare_groups 20             ;# of 16 cells, about 2.5% of the 12,500 final cells
+
 # SCAN
 set scan_chain_longest 300
 set scan_in_format {scan_in[%d]}

@@ -84,7 +84,7 @@ estimate_parasitics -placement
 set ingress [port_capture_registers $ingress_pins]
 advance_clock_pins $ingress CLK clk $ingress_clock_offset ingress_clock
 set by_clock {}
-foreach flop [instances_of $::env(SCAN_FLOP_PATTERN)] {
+foreach flop [chain_flops] {
     dict lappend by_clock [clock_port $flop] $flop
 }
 set aclk_chains [expr {int(ceil([llength [dict get $by_clock aclk]] / double($scan_chain_longest)))}]

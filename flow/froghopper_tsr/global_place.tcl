@@ -14,7 +14,7 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # SCAN CHAINS
 # Chains never mix clocks, so the aclk flops get chains of their own and clk takes the rest.
 set by_clock {}
-foreach flop [instances_of $::env(SCAN_FLOP_PATTERN)] {
+foreach flop [chain_flops] {
     dict lappend by_clock [clock_port $flop] $flop
 }
 foreach clock [dict keys $by_clock] {
@@ -30,6 +30,9 @@ stitch_scan_chains [dict get $by_clock clk] $clk_chains $scan_chain_longest $sca
 stitch_scan_chains [dict get $by_clock aclk] $aclk_chains $scan_chain_longest $scan_in_format $scan_out_format \
     [expr {$top_scan_first + $clk_chains}]
 global_connect
+
+# SPARE CELLS
+source $here/../lib/spares.tcl
 
 save_stage 3_1_global
 save_netlist 3_1_global

@@ -1,3 +1,10 @@
+# The scan flops that go on chains. Spare flops stay off them.
+proc chain_flops {} {
+    lmap flop [instances_of $::env(SCAN_FLOP_PATTERN)] {
+        expr {[string match spare_* [$flop getName]] ? [continue] : $flop}
+    }
+}
+
 # Replaces each flop whose master is a key of swaps by its scan twin. The twin takes the flop's
 # name and nets, its scan enable goes to the enable port and its scan input to its own output
 # until the chains are stitched. Clock gates whose test enable is not on the port get it too.

@@ -49,6 +49,9 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.68
 
+# SPARE CELLS
+set spare_groups 35             ;# of 16 cells, about 2.5% of the 22,300 final cells
+
 # SCAN
 set scan_chains 20
 set scan_chain_longest 300

@@ -36,7 +36,7 @@ set macros [instances_of fakeram*]
 advance_clock_pins $macros clk clk $macro_clock_offset macro_clock
 set capture [port_capture_registers {bus_* ring_in_flit*}]
 advance_clock_pins $capture CLK clk $capture_clock_offset capture_clock
-restitch_scan_chains [instances_of $::env(SCAN_FLOP_PATTERN)] clk $scan_chains $scan_in_format $scan_out_format
+restitch_scan_chains [chain_flops] clk $scan_chains $scan_in_format $scan_out_format
 global_connect
 detailed_placement
 

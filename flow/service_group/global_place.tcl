@@ -9,9 +9,12 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-stitch_scan_chains [instances_of $::env(SCAN_FLOP_PATTERN)] $scan_chains $scan_chain_longest \
+stitch_scan_chains [chain_flops] $scan_chains $scan_chain_longest \
     $scan_in_format $scan_out_format
 global_connect
+
+# SPARE CELLS
+source $here/../lib/spares.tcl
 
 save_stage 3_1_global
 save_netlist 3_1_global
