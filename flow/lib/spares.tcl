@@ -70,9 +70,10 @@ proc spare_clusters {points count} {
 }
 
 # SPOTS
-# The row segment nearest to a point (by Manhattan distance) that has room for a group's width
-# clear of macros with their halos, hard blockages and fences. A point inside a fence takes a
-# spot inside that fence, whose group the spares then join. Returns x, row and fence.
+# A group takes two rows, one on top of the other, so that it also fits the narrow tap fences
+# at the top. Its spot is the pair of rows nearest to a point (by Manhattan distance) with
+# room for the wider half, clear of macros with their halos, hard blockages and fences. A
+# point inside a fence takes a spot inside that fence, whose group the spares then join.
 proc spare_free_spans {low high obstacles} {
     set spans [list [list $low $high]]
     foreach obstacle $obstacles {
@@ -92,6 +93,42 @@ proc spare_free_spans {low high obstacles} {
     return $spans
 }
 
+proc spare_common_spans {first second} {
+    set common {}
+    foreach a $first {
+        foreach b $second {
+            set from [expr {max([lindex $a 0], [lindex $b 0])}]
+            set to [expr {min([lindex $a 1], [lindex $b 1])}]
+            if {$from < $to} {
+                lappend common [list $from $to]
+            }
+        }
+    }
+    return $common
+}
+
+proc spare_row_spans {row home obstacles} {
+    set box [$row getBBox]
+    set low [$box xMin]
+    set high [$box xMax]
+    if {$home ne ""} {
+        lassign $home x0 y0 x1 y1
+        if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+            return {}
+        }
+        set low [expr {max($low, $x0)}]
+        set high [expr {min($high, $x1)}]
+    }
+    set across {}
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+            lappend across [list $x0 $x1]
+        }
+    }
+    spare_free_spans $low $high $across
+}
+
 proc spare_box_contains {box x y} {
     lassign $box x0 y0 x1 y1
     expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
@@ -100,13 +137,15 @@ proc spare_box_contains {box x y} {
 proc spare_spot {x y width} {
     set fences {}
     set home {}
+    set fence {}
     foreach group [[block] getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
         foreach box [$region getBoundaries] {
             set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {[spare_box_contains $corners $x $y]} {
-                set home [list $group $corners]
+                set home $corners
+                set fence $group
             } else {
                 lappend fences $corners
             }
@@ -127,52 +166,49 @@ proc spare_spot {x y width} {
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
+    set rows_at [dict create]
+    foreach row [[block] getRows] {
+        dict lappend rows_at [[$row getBBox] yMin] $row
+    }
     set best {}
     foreach row [[block] getRows] {
         set box [$row getBBox]
-        set low [$box xMin]
-        set high [$box xMax]
-        if {$home ne ""} {
-            lassign [lindex $home 1] x0 y0 x1 y1
-            if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
-            set low [expr {max($low, $x0)}]
-            set high [expr {min($high, $x1)}]
-        }
-        set rise [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set rise [expr {abs([$box yMax] - $y)}]
         if {$best ne "" && $rise >= [lindex $best 0]} continue
-        set across {}
-        foreach obstacle $obstacles {
-            lassign $obstacle x0 y0 x1 y1
-            if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
-                lappend across [list $x0 $x1]
-            }
-        }
+        if {![dict exists $rows_at [$box yMax]]} continue
         set step [[$row getSite] getWidth]
         set origin [lindex [$row getOrigin] 0]
-        foreach span [spare_free_spans $low $high $across] {
-            lassign $span from to
-            set first [expr {$origin + int(ceil(double($from - $origin) / $step)) * $step}]
-            set last [expr {$origin + int(floor(double($to - $width - $origin) / $step)) * $step}]
-            if {$first > $last} continue
-            set left [expr {$origin + round(double($x - $width / 2 - $origin) / $step) * $step}]
-            set left [expr {min(max($left, $first), $last)}]
-            set distance [expr {abs($left + $width / 2 - $x) + $rise}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $left $row]
+        set lower [spare_row_spans $row $home $obstacles]
+        foreach above [dict get $rows_at [$box yMax]] {
+            foreach span [spare_common_spans $lower [spare_row_spans $above $home $obstacles]] {
+                lassign $span from to
+                set first [expr {$origin + int(ceil(double($from - $origin) / $step)) * $step}]
+                set last [expr {$origin + int(floor(double($to - $width - $origin) / $step)) * $step}]
+                if {$first > $last} continue
+                set left [expr {$origin + round(double($x - $width / 2 - $origin) / $step) * $step}]
+                set left [expr {min(max($left, $first), $last)}]
+                set distance [expr {abs($left + $width / 2 - $x) + $rise}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $left $row $above]
+                }
             }
         }
     }
     if {$best eq ""} {
-        error "spares: no row has room for [um $width] um near ([um $x], [um $y]) um"
+        error "spares: no pair of rows has room for [um $width] um near ([um $x], [um $y]) um"
     }
-    return [list [lindex $best 1] [lindex $best 2] [lindex $home 0]]
+    return [list [lindex $best 1] [lrange $best 2 3] $fence]
+}
+
+proc spare_compare_widths {a b} {
+    expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
 }
 
 # INSERTION
 # Each instance is named spare_g<group>_<kind>_<index>, and scripts find the spares by that
-# prefix alone. Every input but the flops' clock goes low, half of them on each tie cell. The flops' clock
-# joins clk ahead of the tree, which then balances them. The cells and the tie nets are marked
-# dont_touch, so that repair neither sizes, buffers nor removes them.
+# prefix alone. Every input but the flops' clock goes low, half of them on each tie cell. The
+# flops' clock joins clk ahead of the tree, which then balances them. The cells and the tie nets
+# are marked dont_touch, so that repair neither sizes, buffers nor removes them.
 set db [ord::get_db]
 set clock_net [[[block] findBTerm clk] getNet]
 set group 0
@@ -187,13 +223,10 @@ dict for {unit count} $unit_groups {
         set name [format spare_g%02d $group]
 
         set insts {}
-        set width 0
         foreach {kind cell number} $spare_kinds {
             set master [$db findMaster ${cell}_ASAP7_75t_$::env(PRIMARY_TAG)]
             for {set index 0} {$index < $number} {incr index} {
-                set inst [odb::dbInst_create [block] $master ${name}_${kind}_$index]
-                lappend insts $inst
-                set width [expr {$width + [$master getWidth]}]
+                lappend insts [odb::dbInst_create [block] $master ${name}_${kind}_$index]
             }
         }
 
@@ -218,21 +251,31 @@ dict for {unit count} $unit_groups {
             [lindex $inputs $index] connect [lindex $low [expr {$index < $half ? 0 : 1}]]
         }
 
-        lassign [spare_spot $x $y $width] left row fence
-        set cursor $left
-        foreach inst $insts {
-            $inst setOrient [$row getOrient]
-            $inst setLocation $cursor [lindex [$row getOrigin] 1]
-            $inst setPlacementStatus PLACED
-            set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
-            if {$fence ne ""} {
-                $fence addInst $inst
+        # The cells are dealt to the two rows, each to the row with less width so far.
+        set halves {{} {}}
+        set widths {0 0}
+        foreach inst [lsort -decreasing -command spare_compare_widths $insts] {
+            set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+            lset halves $side [concat [lindex $halves $side] [list $inst]]
+            lset widths $side [expr {[lindex $widths $side] + [[$inst getMaster] getWidth]}]
+        }
+        lassign [spare_spot $x $y [tcl::mathfunc::max {*}$widths]] left rows fence
+        foreach row $rows half $halves {
+            set cursor $left
+            foreach inst $half {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $cursor [lindex [$row getOrigin] 1]
+                $inst setPlacementStatus PLACED
+                set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+                if {$fence ne ""} {
+                    $fence addInst $inst
+                }
             }
         }
-        set box [$row getBBox]
+        set box [[lindex $rows 0] getBBox]
         puts [format "spares: %s at (%.2f, %.2f) um for %d registers, %.2f um from their centre%s" $name \
             [um $left] [um [$box yMin]] [llength $cluster] \
-            [um [expr {abs($left + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]] \
+            [um [expr {abs($left + [tcl::mathfunc::max {*}$widths] / 2 - $x) + abs([$box yMax] - $y)}]] \
             [expr {$fence eq "" ? "" : ", in fence [$fence getName]"}]]
         lappend spare_insts {*}$insts
         lappend spare_nets {*}$low
