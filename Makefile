@@ -291,6 +291,20 @@ doc/images/service_group.png: $(BUILD)/service_group/3_place.odb $(call content,
 	mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/service_group/3_place.def $(IMAGE_LEFS) $@
 
+# The spare cells are drawn in red over the final layouts.
+.PHONY: images-spares
+images-spares: doc/images/service_group_spares.png doc/images/froghopper_tsr_spares.png
+
+doc/images/service_group_spares.png: $(BUILD)/service_group/6_final.odb $(call content,scripts/layout_image.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/service_group/6_final.def $(IMAGE_LEFS) --mark spare_ $@
+
+doc/images/froghopper_tsr_spares.png: $(BUILD)/froghopper_tsr/6_final.odb $(VIEW_DIR)/service_group.lef \
+    $(call content,scripts/layout_image.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --width 300 --def $(BUILD)/froghopper_tsr/6_final.def $(IMAGE_LEFS) \
+	    --lef $(VIEW_DIR)/service_group.lef --mark spare_ $@
+
 doc/images/froghopper_tsr.png: $(BUILD)/froghopper_tsr/3_place.odb $(VIEW_DIR)/service_group.lef \
     $(call content,scripts/layout_image.py)
 	mkdir -p $(@D)
@@ -307,11 +321,29 @@ checks: $(BUILD)/service_group/3_place.odb
 	CHECK_LEVEL=service_group CHECK_LAYOUT=$(PARTITION_CHECK_DEF) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl
 	python3 scripts/cell_share.py --def $(PARTITION_CHECK_DEF) --limit-slvt $(SLVT_LIMIT) $(SLOW_LIB_FILES)
+	$(call check_spares,service_group,$(PARTITION_CHECK_DEF))
+
+# SPARE CELLS
+# The groups and their wiring, and the reach from every register to the nearest spare flop,
+# in um along x plus y, which is the plan's figure for each level (Froghopper-TSR plan, Spare
+# cells). check-spares reads the final layouts that exist and rebuilds nothing.
+SPARE_REACH_service_group := 90
+SPARE_REACH_froghopper_tsr := 75
+# $(call check_spares,LEVEL,DEF)
+check_spares = python3 scripts/check_spares.py --def $(2) --config flow/$(1)/config.tcl \
+    --reach $(SPARE_REACH_$(1)) $(addprefix --lef ,$(SC_LEF))
+
+.PHONY: check-spares
+check-spares:
+	status=0; \
+	$(call check_spares,service_group,$(BUILD)/service_group/6_final.def) || status=1; \
+	$(call check_spares,froghopper_tsr,$(BUILD)/froghopper_tsr/6_final.def) || status=1; \
+	exit $$status
 
 # Each check must fail on the bad inputs kept in tests/cases
 test-checks: $(BUILD)/service_group/3_place.odb
 	DESIGN_NAME=service_group LEVEL_DIR=$(BUILD)/service_group SDC_FILE=constraints/service_group.sdc \
-	    PNR_EXE=$(PNR_EXE) \
+	    PNR_EXE=$(PNR_EXE) SPARE_CHECK='$(call check_spares,service_group,$$SPARE_LAYOUT)' \
 	    scripts/test_checks.sh $(BUILD)/service_group/3_place.def $(SLOW_LIB_FILES)
 
 # The top's group column, channels, chains and layers, and its SLVT share. They read the layout
@@ -346,6 +378,16 @@ test-checks-top:
 	sed -n 's/^# expect //p' tests/cases/top_faults.tcl | while read -r line; do \
 	    grep -qF -- "$$line" $(TOP_TESTS)/bad.log || { echo "no line: $$line"; exit 1; }; done
 	$(call expect_check_top,$(TOP_TESTS)/missing.def,2,$(TOP_TESTS)/missing.log)
+	python3 tests/cases/spare_faults.py $(BUILD)/froghopper_tsr/6_final.def $(TOP_TESTS)/spares_bad.def
+	$(call expect_spares,$(BUILD)/froghopper_tsr/6_final.def,0,$(TOP_TESTS)/spares_final.log)
+	$(call expect_spares,$(TOP_TESTS)/spares_bad.def,1,$(TOP_TESTS)/spares_bad.log)
+	sed -n 's/^# expect //p' tests/cases/spare_faults.py | while read -r line; do \
+	    grep -qF -- "$$line" $(TOP_TESTS)/spares_bad.log || { echo "no line: $$line"; exit 1; }; done
+	$(call expect_spares,$(TOP_TESTS)/missing.def,2,$(TOP_TESTS)/spares_missing.log)
+
+# $(call expect_spares,LAYOUT,EXIT,LOG)
+expect_spares = code=0; $(call check_spares,froghopper_tsr,$(1)) > $(3) 2>&1 || code=$$?; \
+	echo "spare check on $(notdir $(1)): exit $$code, expected $(2)"; [ $$code -eq $(2) ]
 
 # SIMULATION CHECKS
 # Scan shift through every chain of a layout netlist, a four-state reset run of a netlist, and
@@ -573,7 +615,7 @@ signoff:
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
-OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing hold-buffers slvt-share
+OWN_CHECKS := checks checks-top check-spares final-sim-checks clock-check flat-timing hold-buffers slvt-share
 own-checks:
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \

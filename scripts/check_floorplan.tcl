@@ -328,11 +328,13 @@ check chains {
         }
         lappend lengths $length
     }
+    # Spare flops stay off the chains.
     set loose 0
     set plain 0
     foreach cell $cells {
         set master [[$cell getMaster] getName]
-        if {[string match SDFH* $master] && ![dict exists $in_chain [$cell getName]]} {
+        if {[string match SDFH* $master] && ![dict exists $in_chain [$cell getName]]
+            && ![string match spare_* [$cell getName]]} {
             incr loose
         }
         if {[string match DFF* $master]} {

@@ -360,9 +360,11 @@ check chains {
         dict lappend by_clock [lindex $clocks 0] $chain
     }
 
+    # Spare flops stay off the chains.
     set loose 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]
+            && ![string match spare_* [$inst getName]]} {
             incr loose
         }
     }

@@ -149,9 +149,10 @@ class Design:
         return None
 
     def scan_flops(self, module_name, prefix=""):
+        """Counts the scan flops that belong on a chain, which spare flops do not."""
         count = 0
         for instance, (master, pins) in self.modules[module_name].instances.items():
-            if SCAN_FLOP.match(master):
+            if SCAN_FLOP.match(master) and not instance.startswith("spare_"):
                 count += 1
             elif master in self.modules:
                 count += self.scan_flops(master, f"{prefix}{instance}/")

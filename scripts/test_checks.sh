@@ -79,5 +79,22 @@ must_say "SLVT share, bad netlist" "$work/heavy.log" "SLVT share percent    75.0
 expect "SLVT share, missing netlist" 2 "$work/absent.log" \
     python3 scripts/cell_share.py --netlist "$work/absent.v" --limit-slvt 25 "${libs[@]}"
 
+# SPARE CELLS
+# SPARE_CHECK runs the check on the layout named by SPARE_LAYOUT.
+spares() {
+    SPARE_LAYOUT=$1 bash -c "$SPARE_CHECK"
+}
+python3 tests/cases/spare_faults.py "$good" "$work/spares_bad.def" > "$work/spare_faults.log" 2>&1 || {
+    echo "FAIL spare faults: the bad input could not be made"
+    tail -5 "$work/spare_faults.log"
+    exit 1
+}
+expect "spare check, good layout" 0 "$work/spares_good.log" spares "$good"
+expect "spare check, bad layout" 1 "$work/spares_bad.log" spares "$work/spares_bad.def"
+while read -r text; do
+    must_say "spare check, bad layout" "$work/spares_bad.log" "$text"
+done < <(sed -n 's/^# expect //p' tests/cases/spare_faults.py)
+expect "spare check, missing layout" 2 "$work/spares_missing.log" spares "$work/missing.def"
+
 echo "$passed passed, $failed failed"
 exit $((failed > 0))

@@ -34,7 +34,7 @@ $victim setLocation [expr {[$way xMin] - 540}] [expr {[$way yMin] + 2700}]
 
 # chain: one scan flop fed from its own output, which cuts its chain in two
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect [[$inst findITerm QN] getNet]

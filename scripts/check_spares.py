@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import re
+import sys
+
+# kind: cell and count of each spare group
+GROUP = {
+    "inv": ("INVx2", 2),
+    "buf2": ("BUFx2", 1),
+    "buf4": ("BUFx4", 1),
+    "nand2": ("NAND2x1", 2),
+    "nor2": ("NOR2x1", 2),
+    "aoi22": ("AOI22x1", 1),
+    "oai22": ("OAI22x1", 1),
+    "xor2": ("XOR2x1", 1),
+    "ao22": ("AO22x1", 1),
+    "flop": ("SDFHx1", 2),
+    "tie": ("TIELOx1", 2),
+}
+FLAVOUR = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"^spare_g(\d\d)_([a-z0-9]+)_(\d+)$")
+REGISTER = re.compile(r"^(SDF|DFF)")
+TIE = re.compile(r"^TIE(LO|HI)")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKBUF|CKINV|HB\d|ICG)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_lef(paths):
+    """Size, pin directions and supply pins of every macro."""
+    masters = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            with opener(path, "rt") as source:
+                text = source.read()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error}")
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[match.group(1)] = {"size": tuple(map(float, size.groups())) if size else (0.0, 0.0),
+                                       "pins": pins}
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Components with master and location in microns, nets with their pins, and ports."""
+    try:
+        source = open(path)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    scale = None
+    components = {}
+    nets = {}
+    section = None
+    statement = ""
+    declared = {}
+    with source:
+        for line in source:
+            stripped = line.strip()
+            if section is None:
+                units = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+                if units:
+                    scale = float(units.group(1))
+                start = re.match(r"(COMPONENTS|NETS)\s+(\d+)\s*;", stripped)
+                if start:
+                    section = start.group(1)
+                    declared[section] = int(start.group(2))
+                    statement = ""
+                    header = True
+                continue
+            if stripped == f"END {section}":
+                section = None
+                continue
+            if section == "COMPONENTS":
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);$", statement)
+                statement = ""
+                if not match:
+                    raise Unreadable(f"{path}: component not understood: {line.strip()[:80]}")
+                name, master, rest = match.groups()
+                place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+                components[unescape(name)] = {
+                    "master": master,
+                    "at": (int(place.group(2)), int(place.group(3))) if place else None,
+                    "orient": place.group(4) if place else None}
+            else:
+                # Only the pins before the first option count; routing follows them.
+                if stripped.startswith("-"):
+                    match = re.match(r"-\s+(\S+)(.*)", stripped)
+                    current = unescape(match.group(1))
+                    nets[current] = []
+                    header = True
+                    stripped = match.group(2)
+                if header:
+                    text = stripped.split("+", 1)
+                    for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", text[0]):
+                        nets[current].append((unescape(pin.group(1)), unescape(pin.group(2))))
+                    if len(text) > 1:
+                        header = False
+                if stripped.endswith(";"):
+                    header = False
+    if scale is None or "COMPONENTS" not in declared or "NETS" not in declared:
+        raise Unreadable(f"{path}: no UNITS, COMPONENTS or NETS")
+    if section is not None:
+        raise Unreadable(f"{path}: {section} does not end")
+    if len(components) != declared["COMPONENTS"] or len(nets) != declared["NETS"]:
+        raise Unreadable(f"{path}: {declared['COMPONENTS']} components and {declared['NETS']} nets declared, "
+                         f"{len(components)} and {len(nets)} read")
+    for component in components.values():
+        if component["at"]:
+            component["at"] = (component["at"][0] / scale, component["at"][1] / scale)
+    return components, nets
+
+
+def configured_groups(path):
+    try:
+        with open(path) as source:
+            found = re.search(r"^\s*set\s+spare_groups\s+(\d+)", source.read(), re.M)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    if not found:
+        raise Unreadable(f"{path}: no spare_groups")
+    return int(found.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Checks a layout's spare cell groups: the groups and their cells, inputs tied "
+        "low but for the flops' clock, which must be on the clock, no output loaded, and every "
+        "register within reach of a spare flop. Exit 1 on a failure, 2 if it can't run.")
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--config", required=True, help="the level's flow config, which sets spare_groups")
+    parser.add_argument("--reach", type=float, required=True, help="um, Manhattan, register to spare flop")
+    parser.add_argument("--clock", default="clk")
+    options = parser.parse_args()
+
+    try:
+        groups_wanted = configured_groups(options.config)
+        masters = read_lef(options.lef)
+        components, nets = read_def(options.layout)
+    except Unreadable as error:
+        print(f"CANNOT RUN spare check: {error}")
+        return 2
+    unknown = sorted({part["master"] for name, part in components.items()
+                      if (name.startswith("spare_") or REGISTER.match(part["master"])) and part["master"] not in masters})
+    if unknown:
+        print(f"CANNOT RUN spare check: no LEF for {' '.join(unknown[:5])}")
+        return 2
+
+    failures = []
+    fail = failures.append
+
+    # PINS TO NETS
+    net_of = {}
+    pins_of = {}
+    for net, pins in nets.items():
+        pins_of[net] = pins
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        return masters.get(components[inst]["master"], {"pins": {}})["pins"].get(pin, "INOUT")
+
+    def driver(net):
+        for inst, pin in pins_of.get(net, []):
+            if inst != "PIN" and inst in components and direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def on_clock(net):
+        for depth in range(64):
+            if ("PIN", options.clock) in pins_of.get(net, []):
+                return True
+            found = driver(net)
+            if not found or not CLOCK_CELL.match(components[found[0]]["master"]):
+                return False
+            inst = found[0]
+            source = "CLK" if components[inst]["master"].startswith("ICG") else "A"
+            net = net_of.get((inst, source))
+            if net is None:
+                return False
+        return False
+
+    # GROUPS
+    groups = {}
+    for name, part in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            fail(f"{name} is not named spare_gNN_KIND_INDEX")
+            continue
+        group, kind, index = match.groups()
+        groups.setdefault(int(group), {}).setdefault(kind, []).append(name)
+        if kind in GROUP and part["master"] != GROUP[kind][0] + FLAVOUR:
+            fail(f"{name} is {part['master']}, not {GROUP[kind][0] + FLAVOUR}")
+        if part["at"] is None:
+            fail(f"{name} is not placed")
+    if len(groups) != groups_wanted:
+        fail(f"{len(groups)} spare groups, {groups_wanted} configured")
+    for group in range(groups_wanted):
+        if group not in groups:
+            fail(f"spare group {group:02d} is missing")
+    for group, kinds in sorted(groups.items()):
+        if group >= groups_wanted:
+            fail(f"spare group {group:02d} is beyond the {groups_wanted} configured")
+        for kind in sorted(set(kinds) | set(GROUP)):
+            have = len(kinds.get(kind, []))
+            want = GROUP[kind][1] if kind in GROUP else 0
+            if have != want:
+                fail(f"spare group {group:02d} has {have} of kind {kind}, not {want}")
+
+    # CONNECTIONS
+    spares = sorted(name for name in components if name.startswith("spare_"))
+    for name in spares:
+        master = masters[components[name]["master"]]
+        for pin, way in sorted(master["pins"].items()):
+            net = net_of.get((name, pin))
+            if way == "INPUT" and pin == "CLK":
+                if net is None or not on_clock(net):
+                    fail(f"{name}/CLK is on {net or 'no net'}, not on {options.clock} or its tree")
+            elif way == "INPUT":
+                found = driver(net) if net else None
+                if found is None or not TIE.match(components[found[0]]["master"]):
+                    source = "nothing" if found is None else f"{found[0]}/{found[1]}"
+                    fail(f"{name}/{pin} is not tied: net {net or 'none'} is driven by {source}")
+            elif way == "OUTPUT" and net is not None:
+                # A tie cell may drive spare inputs alone.
+                tie = TIE.match(components[name]["master"])
+                loads = [f"{inst}/{other}" if inst != "PIN" else f"port {other}"
+                         for inst, other in pins_of[net]
+                         if (inst, other) != (name, pin) and not (tie and inst.startswith("spare_"))]
+                if loads:
+                    fail(f"{name}/{pin} drives {len(loads)} loads on {net}: {', '.join(loads[:3])}")
+
+    # REACH
+    def centre(name):
+        part = components[name]
+        width, height = masters[part["master"]]["size"]
+        if part["orient"] and part["orient"].lstrip("F") in ("E", "W"):
+            width, height = height, width
+        return part["at"][0] + width / 2, part["at"][1] + height / 2
+
+    flops = [centre(name) for name in spares
+             if REGISTER.match(components[name]["master"]) and components[name]["at"]]
+    registers = [(name, centre(name)) for name, part in components.items()
+                 if not name.startswith("spare_") and REGISTER.match(part["master"]) and part["at"]]
+    if not flops or not registers:
+        fail(f"reach: {len(registers)} registers and {len(flops)} placed spare flops")
+    else:
+        reach = sorted((min(abs(x - fx) + abs(y - fy) for fx, fy in flops), name) for name, (x, y) in registers)
+        farthest, name = reach[-1]
+        percentile = reach[min(len(reach) - 1, int(0.99 * len(reach)))][0]
+        print(f"reach: {len(registers)} registers to {len(flops)} spare flops, 99th percentile "
+              f"{percentile:.1f} um, farthest {farthest:.1f} um ({name}), Manhattan")
+        beyond = [entry for entry in reach if entry[0] > options.reach]
+        if beyond:
+            fail(f"reach: {len(beyond)} registers lie farther than {options.reach:g} um from a spare flop, "
+                 f"farthest {name} at {farthest:.1f} um")
+
+    for line in failures:
+        print(f"FAIL {line}")
+    if failures:
+        print(f"spare check: {len(failures)} failures in {options.layout}")
+        return 1
+    print(f"PASS spare check: {len(groups)} groups of {sum(count for cell, count in GROUP.values())} cells, "
+          f"inputs tied, flop clocks on {options.clock}, no output loaded, every register within "
+          f"{options.reach:g} um of a spare flop")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
