@@ -103,11 +103,11 @@ $(BUILD)/$(1)/2_floorplan.odb: $(call built,$(BUILD)/$(1)/1_synth.v) $(call cont
     $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
 
-$(BUILD)/$(1)/3_1_global.odb: $(call built,$(BUILD)/$(1)/2_floorplan.odb) $(call content,flow/$(1)/global_place.tcl flow/lib/spares.tcl) \
-    $$($(1)_FLOW_FILES)
+$(BUILD)/$(1)/3_1_global.odb: $(call built,$(BUILD)/$(1)/2_floorplan.odb) $(call content,flow/$(1)/global_place.tcl) $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),3_1_global,flow/$(1)/global_place.tcl)
 
-$(BUILD)/$(1)/3_place.odb: $(call built,$(BUILD)/$(1)/3_1_global.odb) $(call content,flow/$(1)/detail_place.tcl) $$($(1)_FLOW_FILES)
+$(BUILD)/$(1)/3_place.odb: $(call built,$(BUILD)/$(1)/3_1_global.odb) $(call content,flow/$(1)/detail_place.tcl flow/lib/spares.tcl) \
+    $$($(1)_FLOW_FILES)
 	$$(call layout,$(1),3_place,flow/$(1)/detail_place.tcl)
 
 $(BUILD)/$(1)/%.proved: $(BUILD)/$(1)/%.odb $(call content,tools/equivalence.sh scripts/strip_ports.py)
@@ -326,9 +326,10 @@ checks: $(BUILD)/service_group/3_place.odb
 # SPARE CELLS
 # The groups and their wiring, and the reach from every register to the nearest spare flop,
 # in um along x plus y, which is the plan's figure for each level (Froghopper-TSR plan, Spare
-# cells). check-spares reads the final layouts that exist and rebuilds nothing.
-SPARE_REACH_service_group := 90
-SPARE_REACH_froghopper_tsr := 75
+# cells). The placement stage places the groups to the same figures, less a margin. check-spares
+# reads the final layouts that exist and rebuilds nothing.
+export SPARE_REACH_service_group := 30
+export SPARE_REACH_froghopper_tsr := 60
 # $(call check_spares,LEVEL,DEF)
 check_spares = python3 scripts/check_spares.py --def $(2) --config flow/$(1)/config.tcl \
     --reach $(SPARE_REACH_$(1)) $(addprefix --lef ,$(SC_LEF))

@@ -54,7 +54,10 @@ set tap_distance 25
 set place_density 0.60
 
 # SPARE CELLS
-set spare_groups 20             ;# of 16 cells, about 2.5% of the 12,500 final cells
+set spare_groups 20             ;# of 16 cells, shared by registers
+set spare_cover_groups 5        ;# at the farthest registers, the fewest that meet the reach
+set spare_reach_margin 2.0      ;# um, kept for the moves of the clock tree and repair
+set spare_unit_clocks {u_bridge aclk}  ;# units whose spare flops run on another clock than clk
 
 # SCAN
 set scan_chain_longest 300

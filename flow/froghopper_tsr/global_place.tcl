@@ -31,9 +31,6 @@ stitch_scan_chains [dict get $by_clock aclk] $aclk_chains $scan_chain_longest $s
     [expr {$top_scan_first + $clk_chains}]
 global_connect
 
-# SPARE CELLS
-source $here/../lib/spares.tcl
-
 save_stage 3_1_global
 save_netlist 3_1_global
 estimate_parasitics -placement

@@ -50,7 +50,9 @@ set tap_distance 25
 set place_density 0.68
 
 # SPARE CELLS
-set spare_groups 35             ;# of 16 cells, about 2.5% of the 22,300 final cells
+set spare_groups 28             ;# of 16 cells, shared by registers
+set spare_cover_groups 9        ;# at the farthest registers, the fewest that meet the reach
+set spare_reach_margin 2.0      ;# um, kept for the moves of the clock tree and repair
 
 # SCAN
 set scan_chains 20

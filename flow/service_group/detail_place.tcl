@@ -9,6 +9,11 @@ repair_timing -setup
 
 # LEGALIZE
 detailed_placement
+
+# SPARE CELLS
+# The groups go into the gaps that legalization left, so that the registers, and the clock
+# tree built on them, stay where they are without spares.
+source $here/../lib/spares.tcl
 check_placement -verbose
 
 save_stage 3_place

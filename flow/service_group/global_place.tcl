@@ -13,9 +13,6 @@ stitch_scan_chains [chain_flops] $scan_chains $scan_chain_longest \
     $scan_in_format $scan_out_format
 global_connect
 
-# SPARE CELLS
-source $here/../lib/spares.tcl
-
 save_stage 3_1_global
 save_netlist 3_1_global
 estimate_parasitics -placement
