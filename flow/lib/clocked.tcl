@@ -524,3 +524,142 @@ proc repair_hold_on_extraction {stage margin reports {max_holds 200}} {
     time_extracted $stage
     read_clocked_constraints
 }
+
+# SPARE FLOPS
+# The tree builder answers to every register in the layout, clocked or not: with the partition's
+# 74 spare flops merely unhooked from clk its tree came out with 721 buffers instead of 820 and
+# 28 ps less latency, and hold repair took 300 buffers more. So the spare flops are taken out
+# while the tree is built, with their spot, fence and tie nets noted, and put back as they were
+# once it stands. Each then hangs on the nearest leaf of its clock, at most two to a leaf,
+# before the clock schedule moves any pin. A leaf is a net driven by a tree buffer whose loads
+# are all register clock pins, which leaves out the nets behind clock gates. The router refuses
+# to edit dont_touch objects, so the marks are lifted around each change.
+proc lift_spare_flops {} {
+    set ::spare_flops_lifted {}
+    foreach inst [[block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        set port [clock_port $inst]
+        if {$port eq ""} {
+            error "clock: [$inst getName] reaches no clock port"
+        }
+        set pins {}
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+            lappend nets $net
+        }
+        lappend ::spare_flops_lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] [$inst getGroup] $port $pins]
+        foreach net $nets {
+            $net setDoNotTouch 0
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[string match spare_* [$net getName]]} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+    puts "clock: [llength $::spare_flops_lifted] spare flops out while the trees are built"
+}
+
+proc clock_leaves {port} {
+    set leaves {}
+    set nets [list [[[block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set registers 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[matches_any [$master getName] {BUF* INV*}]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+                incr others
+            } elseif {[$master isBlock] || [string match ICG* [$master getName]]
+                      || [[$iterm getMTerm] getName] ne "CLK"} {
+                incr others
+            } else {
+                incr registers
+            }
+        }
+        set driver [net_driver $net]
+        if {$registers && !$others && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc hang_spare_flops {{most 2}} {
+    set db [ord::get_db]
+    set hung [dict create]
+    set farthest 0
+    set leaves [dict create]
+    set flops {}
+    foreach entry $::spare_flops_lifted {
+        lassign $entry name master location orient fence port pins
+        set inst [odb::dbInst_create [block] [$db findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        if {$fence ne "NULL"} {
+            $fence addInst $inst
+        }
+        foreach {pin net_name} $pins {
+            set net [[block] findNet $net_name]
+            set locked [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$inst findITerm $pin] connect $net
+            $net setDoNotTouch $locked
+        }
+
+        if {![dict exists $leaves $port]} {
+            dict set leaves $port [lmap leaf [clock_leaves $port] {
+                set box [[[net_driver $leaf] getInst] getBBox]
+                list $leaf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            }]
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best {}
+        foreach candidate [dict get $leaves $port] {
+            lassign $candidate leaf leaf_x leaf_y
+            if {[dict exists $hung $leaf] && [dict get $hung $leaf] >= $most} continue
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $leaf $distance]
+            }
+        }
+        if {$best eq ""} {
+            error "clock: no leaf of $port has room for $name"
+        }
+        lassign $best leaf distance
+        set locked [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        [$inst findITerm CLK] connect $leaf
+        $leaf setDoNotTouch $locked
+        dict incr hung $leaf
+        set farthest [expr {max($farthest, $distance)}]
+        lappend flops $inst
+    }
+
+    # The supply pins are joined before the mark, which would refuse them.
+    global_connect
+    foreach inst $flops {
+        $inst setDoNotTouch 1
+    }
+    puts [format "clock: %d spare flops back and hung on %d leaves, the farthest %.1f um from its leaf's buffer" \
+        [llength $flops] [dict size $hung] [um $farthest]]
+}

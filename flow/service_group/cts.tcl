@@ -23,7 +23,9 @@ estimate_parasitics -placement
 set tree_buffers [lmap size {4 8 12 16f} { string cat BUFx$size _ASAP7_75t_ $::env(PRIMARY_TAG) }]
 set tree_options [list -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -apply_ndr none]
 flow_hook tree_options
+lift_spare_flops
 clock_tree_synthesis {*}$tree_options
+hang_spare_flops
 detailed_placement
 read_clocked_constraints
 estimate_parasitics -placement
