@@ -382,7 +382,7 @@ test-checks-top:
 	python3 tests/cases/spare_faults.py $(BUILD)/froghopper_tsr/6_final.def $(TOP_TESTS)/spares_bad.def
 	$(call expect_spares,$(BUILD)/froghopper_tsr/6_final.def,0,$(TOP_TESTS)/spares_final.log)
 	$(call expect_spares,$(TOP_TESTS)/spares_bad.def,1,$(TOP_TESTS)/spares_bad.log)
-	sed -n 's/^# expect //p' tests/cases/spare_faults.py | while read -r line; do \
+	sed -n 's/^# expect\(-top\)\{0,1\} //p' tests/cases/spare_faults.py | while read -r line; do \
 	    grep -qF -- "$$line" $(TOP_TESTS)/spares_bad.log || { echo "no line: $$line"; exit 1; }; done
 	$(call expect_spares,$(TOP_TESTS)/missing.def,2,$(TOP_TESTS)/spares_missing.log)
 

@@ -23,6 +23,8 @@ SPARE_NAME = re.compile(r"^spare_g(\d\d)_([a-z0-9]+)_(\d+)$")
 REGISTER = re.compile(r"^(SDF|DFF)")
 TIE = re.compile(r"^TIE(LO|HI)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKBUF|CKINV|HB\d|ICG)")
+UNIT_LEAST = 50                 # registers, below which a unit has no group of its own
+UNIT_FLOOR = 2                  # groups of every other unit
 
 
 class Unreadable(Exception):
@@ -130,31 +132,48 @@ def read_def(path):
     return components, nets
 
 
-def configured_groups(path):
+def read_config(path):
+    """Groups by registers plus coverage groups, and the units whose spare flops run on a clock
+    other than the default."""
     try:
         with open(path) as source:
-            found = re.search(r"^\s*set\s+spare_groups\s+(\d+)", source.read(), re.M)
+            text = source.read()
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
-    if not found:
-        raise Unreadable(f"{path}: no spare_groups")
-    return int(found.group(1))
+    counts = []
+    for name in ("spare_groups", "spare_cover_groups"):
+        found = re.search(rf"^\s*set\s+{name}\s+(\d+)", text, re.M)
+        if not found:
+            raise Unreadable(f"{path}: no {name}")
+        counts.append(int(found.group(1)))
+    clocks = {}
+    found = re.search(r"^\s*set\s+spare_unit_clocks\s+\{([^}]*)\}", text, re.M)
+    if found:
+        words = found.group(1).split()
+        if len(words) % 2:
+            raise Unreadable(f"{path}: spare_unit_clocks is not unit and clock pairs")
+        clocks = dict(zip(words[0::2], words[1::2]))
+    return counts[0], counts[1], clocks
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Checks a layout's spare cell groups: the groups and their cells, inputs tied "
-        "low but for the flops' clock, which must be on the clock, no output loaded, and every "
-        "register within reach of a spare flop. Exit 1 on a failure, 2 if it can't run.")
+        "low but for the flops' clock, which must be on the tree of their unit's clock, no output "
+        "loaded, and every register within reach of a spare flop. Exit 1 on a failure, 2 if it "
+        "can't run.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--config", required=True, help="the level's flow config, which sets spare_groups")
+    parser.add_argument("--config", required=True,
+                        help="the level's flow config, which sets spare_groups, spare_cover_groups "
+                        "and spare_unit_clocks")
     parser.add_argument("--reach", type=float, required=True, help="um, Manhattan, register to spare flop")
     parser.add_argument("--clock", default="clk")
     options = parser.parse_args()
 
     try:
-        groups_wanted = configured_groups(options.config)
+        by_registers, for_coverage, unit_clocks = read_config(options.config)
+        groups_wanted = by_registers + for_coverage
         masters = read_lef(options.lef)
         components, nets = read_def(options.layout)
     except Unreadable as error:
@@ -188,19 +207,23 @@ def main():
                 return inst, pin
         return None
 
-    def on_clock(net):
+    clock_ports = {options.clock} | set(unit_clocks.values())
+
+    def clock_of(net):
+        """The port at the root of the tree that drives a net, or None."""
         for depth in range(64):
-            if ("PIN", options.clock) in pins_of.get(net, []):
-                return True
+            for inst, pin in pins_of.get(net, []):
+                if inst == "PIN" and pin in clock_ports:
+                    return pin
             found = driver(net)
             if not found or not CLOCK_CELL.match(components[found[0]]["master"]):
-                return False
+                return None
             inst = found[0]
             source = "CLK" if components[inst]["master"].startswith("ICG") else "A"
             net = net_of.get((inst, source))
             if net is None:
-                return False
-        return False
+                return None
+        return None
 
     # GROUPS
     groups = {}
@@ -231,6 +254,44 @@ def main():
             if have != want:
                 fail(f"spare group {group:02d} has {have} of kind {kind}, not {want}")
 
+    def centre(name):
+        part = components[name]
+        width, height = masters[part["master"]]["size"]
+        if part["orient"] and part["orient"].lstrip("F") in ("E", "W"):
+            width, height = height, width
+        return part["at"][0] + width / 2, part["at"][1] + height / 2
+
+    registers = [(name, centre(name)) for name, part in components.items()
+                 if not name.startswith("spare_") and REGISTER.match(part["master"]) and part["at"]]
+
+    # SHARES AND CLOCKS
+    # The groups by registers are numbered unit by unit in the order of the units' names, and
+    # the coverage groups follow. A unit of fewer than UNIT_LEAST registers has none, every
+    # other has UNIT_FLOOR at least, and each further group goes to the unit with the most
+    # registers for each group it has. A group's flops run on its unit's clock from
+    # spare_unit_clocks, or on the default clock, as do the coverage groups'.
+    sizes = {}
+    for name, point in registers:
+        unit = re.match(r"[^./]+", name).group(0)
+        sizes[unit] = sizes.get(unit, 0) + 1
+    shares = {unit: UNIT_FLOOR if size >= UNIT_LEAST else 0 for unit, size in sorted(sizes.items())}
+    if sum(shares.values()) > by_registers:
+        fail(f"{sum(shares.values())} groups are the units' floor, {by_registers} configured by registers")
+    takers = [unit for unit in sorted(shares) if shares[unit]]
+    if by_registers and not takers:
+        fail(f"no unit has {UNIT_LEAST} registers to take the {by_registers} groups configured by registers")
+    while takers and sum(shares.values()) < by_registers:
+        unit = max(takers, key=lambda unit: sizes[unit] / shares[unit])
+        shares[unit] += 1
+    group_clock = {}
+    for unit, count in shares.items():
+        for index in range(count):
+            group_clock[len(group_clock)] = (unit, unit_clocks.get(unit, options.clock))
+    for index in range(for_coverage):
+        group_clock[len(group_clock)] = ("the coverage groups", options.clock)
+    print("groups: " + ", ".join(f"{unit} {count}" for unit, count in shares.items() if count)
+          + f", coverage {for_coverage}")
+
     # CONNECTIONS
     spares = sorted(name for name in components if name.startswith("spare_"))
     for name in spares:
@@ -238,8 +299,12 @@ def main():
         for pin, way in sorted(master["pins"].items()):
             net = net_of.get((name, pin))
             if way == "INPUT" and pin == "CLK":
-                if net is None or not on_clock(net):
-                    fail(f"{name}/CLK is on {net or 'no net'}, not on {options.clock} or its tree")
+                group = SPARE_NAME.match(name)
+                unit, wanted = group_clock.get(int(group.group(1)) if group else -1, ("no unit", options.clock))
+                clock = clock_of(net) if net else None
+                if clock != wanted:
+                    fail(f"{name}/CLK is on {clock or 'no clock'} (net {net or 'none'}), not {wanted}, "
+                         f"the clock of {unit}")
             elif way == "INPUT":
                 found = driver(net) if net else None
                 if found is None or not TIE.match(components[found[0]]["master"]):
@@ -255,17 +320,8 @@ def main():
                     fail(f"{name}/{pin} drives {len(loads)} loads on {net}: {', '.join(loads[:3])}")
 
     # REACH
-    def centre(name):
-        part = components[name]
-        width, height = masters[part["master"]]["size"]
-        if part["orient"] and part["orient"].lstrip("F") in ("E", "W"):
-            width, height = height, width
-        return part["at"][0] + width / 2, part["at"][1] + height / 2
-
     flops = [centre(name) for name in spares
              if REGISTER.match(components[name]["master"]) and components[name]["at"]]
-    registers = [(name, centre(name)) for name, part in components.items()
-                 if not name.startswith("spare_") and REGISTER.match(part["master"]) and part["at"]]
     if not flops or not registers:
         fail(f"reach: {len(registers)} registers and {len(flops)} placed spare flops")
     else:
@@ -279,13 +335,15 @@ def main():
             fail(f"reach: {len(beyond)} registers lie farther than {options.reach:g} um from a spare flop, "
                  f"farthest {name} at {farthest:.1f} um")
 
+    on_clocks = ", ".join(f"{sum(1 for unit, clock in group_clock.values() if clock == name)} groups on {name}"
+                          for name in sorted(clock_ports))
     for line in failures:
         print(f"FAIL {line}")
     if failures:
         print(f"spare check: {len(failures)} failures in {options.layout}")
         return 1
     print(f"PASS spare check: {len(groups)} groups of {sum(count for cell, count in GROUP.values())} cells, "
-          f"inputs tied, flop clocks on {options.clock}, no output loaded, every register within "
+          f"inputs tied, flop clocks on their units' clocks ({on_clocks}), no output loaded, every register within "
           f"{options.reach:g} um of a spare flop")
     return 0
 

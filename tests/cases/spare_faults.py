@@ -3,12 +3,14 @@ import argparse
 import re
 import sys
 
-# Writes a copy of a layout's DEF with four faults in its spare groups, and the spare check
-# must print each line below:
+# Writes a copy of a layout's DEF with five faults in its spare groups, six where a spare flop
+# runs on aclk, and the spare check must print each line below (expect-top only at the top):
 # expect FAIL spare group 01 has 1 of kind nand2, not 2
 # expect FAIL spare_g02_nor2_0/A is not tied: net none is driven by nothing
 # expect FAIL spare_g03_inv_0/Y drives 1 loads on eco_fault_load
+# expect FAIL spare_g04_flop_1/CLK is on no clock (net spare_g04_low_0), not clk
 # expect FAIL reach: 
+# expect-top , not aclk, the clock of u_bridge
 REGISTER = re.compile(r"^(SDF|DFF)")
 
 
@@ -43,6 +45,43 @@ def main():
     net_count, nets = nets.split(" ;", 1)
     nets = f"{int(net_count) + 1} ;\n    - eco_fault_load ( spare_g03_inv_0 Y ) ( {register} D ) + USE SIGNAL ;" + nets
 
+    # a spare flop's clock on its group's tie net
+    nets, unclocked = re.subn(r"\(\s*spare_g04_flop_1\s+CLK\s*\)", "", nets)
+    nets, tied = re.subn(r"(^\s*-\s+spare_g04_low_0\s)", r"\1( spare_g04_flop_1 CLK ) ", nets, count=1, flags=re.M)
+
+    # a spare flop on aclk swaps its clock with one on clk
+    pins_of, driver_of = {}, {}
+    for statement in nets.split(";"):
+        match = re.match(r"\s*-\s+(\S+)([^+]*)", statement)
+        if not match:
+            continue
+        pins_of[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        for inst, pin in pins_of[match.group(1)]:
+            if pin in ("Y", "GCLK"):
+                driver_of[match.group(1)] = inst
+    net_of = {pin: net for net, pins in pins_of.items() for pin in pins}
+
+    def clock_of(net):
+        for depth in range(64):
+            for inst, pin in pins_of.get(net, []):
+                if inst == "PIN" and pin in ("clk", "aclk"):
+                    return pin
+            inst = driver_of.get(net)
+            net = net_of.get((inst, "CLK" if inst and inst.startswith("ICG") else "A")) if inst else None
+        return None
+
+    clocks = {}
+    for (inst, pin), net in sorted(net_of.items()):
+        if pin == "CLK" and re.match(r"spare_g\d\d_flop_0$", inst) and inst != "spare_g04_flop_1":
+            clocks.setdefault(clock_of(net), []).append(inst)
+    swapped = ""
+    if clocks.get("aclk") and clocks.get("clk"):
+        first, second = clocks["aclk"][0], clocks["clk"][-1]
+        nets = re.sub(rf"\(\s*{first}\s+CLK\s*\)", "( SWAP_FIRST CLK )", nets)
+        nets = re.sub(rf"\(\s*{second}\s+CLK\s*\)", f"( {first} CLK )", nets)
+        nets = nets.replace("( SWAP_FIRST CLK )", f"( {second} CLK )")
+        swapped = f", {first} on clk and {second} on aclk"
+
     # a group moved far away: the one whose loss leaves a register farthest from the others
     registers, flops = [], {}
     for match in map(place.match, lines):
@@ -68,14 +107,14 @@ def main():
             lines[index] = re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", f"( {corner[0]} {corner[1]} )", line, count=1)
             moved += 1
 
-    if not untied or not moved_pin or moved != 16:
+    if not untied or not moved_pin or not unclocked or not tied or moved != 16:
         print(f"spare faults: cannot make the faults in {options.good}")
         return 2
     count, body = "\n".join(lines).split(" ;", 1)
     with open(options.bad, "w") as target:
         target.write(f"{head}\nCOMPONENTS {int(count) - 1} ;{body}\nEND COMPONENTS{middle}\nNETS {nets}\nEND NETS{tail}")
     print(f"spare faults: {removed} removed, spare_g02_nor2_0/A untied, spare_g03_inv_0/Y drives {register}/D, "
-          f"{victim} moved to ({corner[0]}, {corner[1]})")
+          f"spare_g04_flop_1/CLK on spare_g04_low_0{swapped}, {victim} moved to ({corner[0]}, {corner[1]})")
     return 0
 
 
