@@ -526,11 +526,11 @@ proc repair_hold_on_extraction {stage margin reports {max_holds 200}} {
 }
 
 # SPARE FLOPS
-# The tree builder answers to every register in the layout, clocked or not: with the partition's
-# 74 spare flops merely unhooked from clk its tree came out with 721 buffers instead of 820 and
-# 28 ps less latency, and hold repair took 300 buffers more. So the spare flops are taken out
-# while the tree is built, with their spot, fence and tie nets noted, and put back as they were
-# once it stands. Each then hangs on the nearest leaf of its clock, at most two to a leaf,
+# The tree builder answers to every register in the layout, clocked or not. With the spare
+# flops merely unhooked from clk, the partition's tree came out with fewer buffers and less
+# latency than without spares, and hold repair took far more buffers. So the spare flops are
+# taken out while the tree is built, with their spot, fence and tie nets noted, and put back as
+# they were once it stands. Each then hangs on the nearest leaf of its clock, at most two to a leaf,
 # before the clock schedule moves any pin. A leaf is a net driven by a tree buffer whose loads
 # are all register clock pins, which leaves out the nets behind clock gates. The router refuses
 # to edit dont_touch objects, so the marks are lifted around each change.
