@@ -8,7 +8,13 @@ added cases 18 to 22. A review of the hold buffers of release 1.0 (run 18), trac
 buffer to the pin that its chain ends on, added cases 23 to 33. The change of release 1.2
 (``PCR_OFFSET``) was read against the requirements, the plan and the change before its patch
 was written, with writes during traffic, broadcast writes, each reset alone and both, the
-offset at its largest and the timing of the adder worked through; that added cases 34 to 38. Each row gives the
+offset at its largest and the timing of the adder worked through; that added cases 34 to 38.
+The spare-cell plan of release 2.0 and the folding of release 1.2's change into the RTL were
+read against the requirements and the plan, with a fix worked in each unit, a spare flop taken
+into a gated domain, the ``aclk`` domain and a scan chain, the spares' effect on utilization,
+hold buffers, equivalence, the power grid and the clock tree, and the age of the count and
+offset cycle by cycle; that added cases 39 to 44, on a first placement with spares and the plan
+as it stood. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -327,3 +333,54 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
        cycles ahead, so the residence stage keeps two operands, which the specification's
        tolerance of 16 cycles on the count at word 0 acceptance allows.
      - run 24
+   * - 39
+     - Spare flops are on no scan chain, but the floorplan check counts every ``SDFH`` cell off a
+       chain as a fault, and the scan shift simulation every ``SDF`` cell: with 70 spare flops
+       in the partition, "70 of 5493 scan flops are in no chain" fails both.
+     - high
+     - Both checks skip the prefix ``spare_``, and the spare check holds that no spare flop is
+       on a chain.
+     - ``make test-checks`` (a plain flop left off a chain still fails), ``make ci`` and the scan
+       shift simulation of run 29
+   * - 40
+     - Groups in proportion to registers gave the bus capture and the buffer banks one group
+       each (shares 1.32 and 0.92 of 35), against the plan's two; a bus-capture fix with two
+       new state bits needs two flops, two selects and two inverters, more than one group holds.
+     - medium
+     - Every unit of 50 registers or more gets two groups at least, the rest in proportion.
+     - insertion log and ``make check-spares`` (groups of each level), run 29
+   * - 41
+     - Cluster centres fell on SRAMs (bank 0, way 0, way 1, bank 2) and into the pin channels
+       of the mirrored pairs, where legalizing bank 0's group put it in the channel kept for
+       write-data hold buffers.
+     - medium
+     - Spots are searched clear of macros with their halos and of the pin channels, found from
+       the macros' placement. Only coverage groups may enter a channel, where no spot outside
+       reaches a register (four in the partition).
+     - spare pictures and insertion log of run 29
+   * - 42
+     - With the halving alone the reach was 74.5 um in the partition (the ring stop's input
+       register by the ``ring_in`` pins, with all ring groups among its counters) and 97 um at
+       the top (the south ring end), and taps 2 and 5 had no group: a fix at the ring input
+       adds about 150 um of M4, 43 ps, against the 10 ps that the plan claimed.
+     - medium
+     - A coverage pass puts groups at the farthest registers until every register is within
+       30 um in the partition and 60 um at the top; the wire figure is recomputed for 30 um.
+     - ``make check-spares`` on both final layouts, run 29
+   * - 43
+     - A fix in the bridge, such as a bit that tracks a write address accepted without its data,
+       needs a flop on ``aclk``; every spare flop was on ``clk``, where the path from
+       ``s_axi_awvalid`` has 976.6 - 1,070 = -93.4 ps before any logic, and a toggle bit would
+       step twice an ``aclk`` cycle.
+     - medium
+     - The bridge's groups have their flops on ``aclk``, hung on its tree.
+     - ``make check-spares`` (clock of every spare flop) and its bad case with a bridge spare on
+       ``clk``
+   * - 44
+     - The plan took a spare flop into a chain by joining its scan input only; the next flop's
+       scan input must move to the spare's output too, or the chain branches and the new flop is
+       never shifted out, and the inverted output flips the polarity after it.
+     - low
+     - The plan gives the whole re-link, the polarity, the 300-flop and one-clock rules and a
+       hold check of the two new links.
+     - none run: no trial fix has been made on the spares

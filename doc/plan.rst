@@ -539,45 +539,66 @@ SLVT share.
    :header-rows: 1
 
    * - level
-     - groups
+     - groups by registers
+     - coverage groups
      - cells
      - share of the level's cells
      - reach
    * - ``service_group``
-     - 35
-     - 560
+     - 28
+     - 9
+     - 592
      - SG_SHARE
-     - SG_REACH
+     - 30 um
    * - ``froghopper_tsr``
      - 20
-     - 320
+     - 5
+     - 400
      - TOP_SHARE
-     - TOP_REACH
+     - 60 um
 
-We started from 2.5% of release 1.1's cells (22,277 in the partition, 12,494 at the top) and
-kept it, because it gives every unit of the partition at least two groups, the ring stop and
-the buffer manager enough for a seven-bit fix within reach, and one group beside each group's
-tap on the spine. Reach is the distance from any register of the level to the nearest group.
-A fix within it adds at most twice that in wire, about 10 ps on M4 and M5 at 25 um, which the
-partition's setup margin covers on all but its worst paths.
+We started from 2.5% of release 1.1's cells (22,277 in the partition, 12,494 at the top), which
+gives 35 and 20 groups, and then fixed the reach first. Reach is the distance along x plus y
+from any register of the level to the nearest spare flop. A fix within 30 um adds at most 60 um
+of wire, about 1.2 kohm and 11 fF on M4: about 7 ps in the wire itself, and 11 fF more on the
+cell that drives it, which a spare ``BUFx4`` takes where the path is tight. At the top each tap's registers span about 100 um beside
+their group, so 60 um is what about 25 groups can give. The groups by registers follow the
+data: every unit of 50 registers or more gets two at least, so that a two-bit fix finds its
+flops, the ring stop and the buffer manager get enough for a seven-bit fix within reach, and
+each tap of the spine gets one. Coverage groups then go to the registers farthest from any
+group until every register is within reach. The figures above are the fewest that meet the
+reach with 2 um kept for the moves of the clock tree and repair.
 
-- Placement: the insertion script (``flow/lib/spares.tcl``) runs after global placement and
-  scan stitching. It finds the units by query, the first part of each register's name, gives
-  each unit groups in proportion to its registers, splits the unit's register places into
-  that many clusters by halving along the longer side, and puts a group at each cluster's
-  centre. Detailed placement then legalizes them, and they count in the level's cells and
-  utilization.
+- Placement: the insertion script (``flow/lib/spares.tcl``) runs at the end of detailed
+  placement, after global placement, scan stitching and repair, with every other cell locked,
+  so that no register moves for them. It finds the units by query (the first part of each
+  register's name), gives each unit groups in proportion to its registers, splits the unit's
+  register places into that many clusters by halving along the longer side, and puts a group
+  of two rows at each cluster's centre, clear of macros with their halos, of fences it does
+  not belong to, and of the channels that each SRAM pair's pins face. A group whose centre
+  falls inside a tap's fence at the top joins that fence. Coverage groups follow. Four of the
+  partition's coverage groups stand inside SRAM pin channels, because the write-data
+  registers lie up to 70 um deep in them and no spot outside reaches them within 30 um. They
+  count in the level's cells and utilization.
 - Inputs and outputs: every input is tied low by its group's tie cells, and no output is
-  connected, so no compared point of the equivalence checks changes. The sign-off's structure
-  check lists their constant outputs under ``[[allow]]``.
-- Flops: their clock pin joins ``clk`` before the clock tree is built, so the tree balances
-  them and they are timed (a flop with a tied clock is an unclocked register). Data, scan
-  enable and scan input are tied low, so they need no hold buffer. They have no reset, like
-  every register here; a fix builds its reset from spare gates. ``aclk`` gets none, since the
-  bridge is small.
-- Scan: spare flops are on no chain, and both stitches skip them. A fix that takes a spare
-  flop into a chain joins its scan input to the chain's previous flop and its scan enable to
-  ``scan_en``, all in metal, and the scan shift simulation is run again.
+  connected, so no compared point of the equivalence checks changes.
+- Flops: they are taken out while the clock tree is built, so that the tree is the one that
+  the level would have without them, and put back on their spots afterwards, each clock pin
+  on the nearest leaf of its clock, at most two on a leaf, before the clock schedule moves
+  any pin, so they sit at the tree's mean. Merely leaving their clock pins open during the
+  tree still changed it (fewer buffers, about 28 ps less latency and some 300 more hold
+  buffers in the partition). Data, scan enable and scan input are tied low, so they need no
+  hold buffer. They have no reset, like every register here; a fix builds its reset from
+  spare gates. The bridge's groups at the top have their flops on ``aclk``, all others on
+  ``clk``.
+- Scan: spare flops are on no chain, and both stitches and the scan checks skip them. A fix
+  that takes a spare flop into a chain cuts one link: the previous flop's output (or the
+  ``scan_in`` port) moves to the spare's scan input, and the spare's output to the next flop's
+  scan input (or the ``scan_out`` port), and the spare's scan enable moves from its tie to
+  ``scan_en``, all in metal. ``SDFHx1`` has only an inverted output, so the chain's polarity
+  after the spare inverts, and the scan shift simulation and the test patterns are made again.
+  The chain must stay within 300 flops and one clock, and the two new links get a hold check at
+  FF, padded with spare buffers if they miss.
 - Taking a spare flop into a gated domain moves its clock pin to the gate's output, which
   leaves it off the tree's balance. Its skew must then be timed by the fix's sign-off.
 - ``dont_touch`` on every spare and its tie nets keeps repair, resizing and hold buffering off
@@ -589,7 +610,8 @@ partition's setup margin covers on all but its worst paths.
   as the pattern ``spare_*`` with its reason, never typed from a report.
 
 An own check (``make check-spares``, in CI's floorplan check and on both final layouts) holds
-the count and kinds of every group, every input tied, no output loaded, and the reach.
+the count and kinds of every group, the number of groups of each level, every input tied, no
+output loaded, each spare flop's clock, and the reach.
 
 RTL freeze
 ----------
