@@ -245,7 +245,15 @@ report_corners 5_3_balanced
 # HOLD ON THE EXTRACTION
 # The routed groups' clocks and wires leave a few endpoints under the margin at FF, such as the
 # scan inputs of u_group_0, which came out 16 ps later than on global routing (run 19).
-repair_hold_on_extraction 5_3_eco $eco_hold_margin $reports
+#
+# Flat timing counts the egress budget from the register nearest the chip's mean clock arrival,
+# which the groups' registers set, and which at FF came out 9.9 ps later than the top's own
+# reference, so the groups' egress outputs had 0.1 ps of hold flat against 10.2 ps here, and the
+# scan outputs that the groups' last flops drive 3.8 ps (run 29). Both are therefore brought up
+# to the margin plus that difference.
+set output_hold_margin 20.0
+set group_outputs [get_ports {eg*_valid eg*_sop eg*_eop eg*_channel[*] eg*_data[*] scan_out[*]}]
+repair_hold_on_extraction 5_3_eco $eco_hold_margin $reports 600 [list $group_outputs $output_hold_margin]
 report_corners 5_3_eco
 foreach group $groups {
     puts [format "eco: %s offset SS %.1f FF %.1f ps, extracted" $group {*}[group_offsets $group]]

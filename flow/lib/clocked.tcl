@@ -465,7 +465,8 @@ proc port_capture_registers {patterns} {
 # Endpoints under the margin at FF on the routed extraction get one hold buffer at a time in
 # front of their pin, the worst first, so that only those nets change and are routed again. A
 # port takes its buffer in front of its port buffer. The stage is saved and extracted again
-# when anything changed.
+# when anything changed. Extra endpoints may be given a margin of their own, as a list of
+# endpoint lists and margins.
 proc hold_load_pin {pin} {
     if {[get_ports -quiet [get_full_name $pin]] ne ""} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -474,14 +475,30 @@ proc hold_load_pin {pin} {
     return $pin
 }
 
-proc repair_hold_on_extraction {stage margin reports {max_holds 200}} {
+proc worst_hold_under {margin {endpoints {}}} {
+    set options [list -path_delay min -scenes fast -sort_by_slack -group_path_count 1]
+    if {[llength $endpoints]} {
+        lappend options -to $endpoints
+    }
+    set path [lindex [find_timing_paths {*}$options] 0]
+    if {$path eq "" || [$path slack] * 1e12 >= $margin} {
+        return ""
+    }
+    return $path
+}
+
+proc repair_hold_on_extraction {stage margin reports {max_holds 200} {extra {}}} {
     set cell BUFx2_ASAP7_75t_$::env(PRIMARY_TAG)
     set holds {}
     set nets {}
     global_route -start_incremental
     while {1} {
-        set path [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 1] 0]
-        if {$path eq "" || [$path slack] * 1e12 >= $margin} break
+        set path [worst_hold_under $margin]
+        foreach {endpoints extra_margin} $extra {
+            if {$path ne ""} break
+            set path [worst_hold_under $extra_margin $endpoints]
+        }
+        if {$path eq ""} break
         if {[llength $holds] >= $max_holds} {
             error "hold: [get_full_name [$path pin]] still [format %.1f [expr {[$path slack] * 1e12}]] ps\
                 after $max_holds buffers"
