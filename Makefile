@@ -280,16 +280,16 @@ $(eval $(call view_rules,froghopper_tsr))
 $(foreach level,service_group froghopper_tsr,$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(level),$(corner)))))
 
 # PICTURES
-# Drawn from the placed DEFs by scripts/layout_image.py, which is their generator.
+# Drawn from the final DEFs by scripts/layout_image.py, which is their generator.
 PYTHON_EXE ?= python3
 IMAGE_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEF_FILES))
 
 .PHONY: images
 images: doc/images/service_group.png doc/images/froghopper_tsr.png
 
-doc/images/service_group.png: $(BUILD)/service_group/3_place.odb $(call content,scripts/layout_image.py)
+doc/images/service_group.png: $(BUILD)/service_group/6_final.odb $(call content,scripts/layout_image.py)
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/service_group/3_place.def $(IMAGE_LEFS) $@
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/service_group/6_final.def $(IMAGE_LEFS) $@
 
 # The spare cells are drawn in red over the final layouts.
 .PHONY: images-spares
@@ -305,10 +305,10 @@ doc/images/froghopper_tsr_spares.png: $(BUILD)/froghopper_tsr/6_final.odb $(VIEW
 	$(PYTHON_EXE) scripts/layout_image.py --width 300 --def $(BUILD)/froghopper_tsr/6_final.def $(IMAGE_LEFS) \
 	    --lef $(VIEW_DIR)/service_group.lef --mark spare_ $@
 
-doc/images/froghopper_tsr.png: $(BUILD)/froghopper_tsr/3_place.odb $(VIEW_DIR)/service_group.lef \
+doc/images/froghopper_tsr.png: $(BUILD)/froghopper_tsr/6_final.odb $(VIEW_DIR)/service_group.lef \
     $(call content,scripts/layout_image.py)
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/layout_image.py --width 200 --def $(BUILD)/froghopper_tsr/3_place.def $(IMAGE_LEFS) \
+	$(PYTHON_EXE) scripts/layout_image.py --width 200 --def $(BUILD)/froghopper_tsr/6_final.def $(IMAGE_LEFS) \
 	    --lef $(VIEW_DIR)/service_group.lef $@
 
 # CHECKS
