@@ -96,3 +96,9 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 27_release froghopper_tsr_eco,froghopper_tsr,ECO sign-off,45.2,,10.6,,0,1818.4
 27_release flat 1.1,froghopper_tsr flat,final,33.3,0.0,8.6,,,
 27_release flat 1.2,froghopper_tsr flat,final,11.6,0.0,8.7,,,
+28_folded_rtl service_group,service_group,sign-off,42.5,0.0,9.3,,0,3924.7
+28_folded_rtl froghopper_tsr,froghopper_tsr,sign-off,37.3,0.0,11.3,,0,1902.6
+28_folded_rtl flat,froghopper_tsr flat,final,19.2,0.0,3.5,,,
+29_release_2_0_record service_group,service_group,sign-off,30.1,0.0,9.0,,0,4005.9
+29_release_2_0_record froghopper_tsr,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
+29_release_2_0_record flat,froghopper_tsr flat,final,27.5,0.0,9.1,,,
