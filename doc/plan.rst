@@ -548,13 +548,13 @@ SLVT share.
      - 28
      - 9
      - 592
-     - SG_SHARE
+     - 2.6% (592 of 22,823, run 29)
      - 30 um
    * - ``froghopper_tsr``
      - 20
      - 5
      - 400
-     - TOP_SHARE
+     - 3.0% (400 of 13,235, run 29)
      - 60 um
 
 We started from 2.5% of release 1.1's cells (22,277 in the partition, 12,494 at the top), which
