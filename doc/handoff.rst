@@ -10,36 +10,17 @@ checksums in ``build/handoff/manifest.txt``. ``make handoff-service_group`` and 
 handoff-froghopper_tsr`` do one level. The target fails on the first view that is missing or
 does not read back.
 
-Release 1.2
+Release 2.0
 -----------
 
-``make handoff`` also writes and reads back the views of release 1.2, the ECO that adds
-``PCR_OFFSET`` to every group, in ``build/eco/build/handoff/`` with its own
-``manifest.txt``. The partition's views of release 1.2 are under ``build/eco/build/service_group/``
-and the top's under ``build/eco/build/froghopper_tsr/``, named as below. Against release 1.1:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - changed
-     - unchanged
-   * - ``service_group``
-     - GDS, both netlists, SPEF of every corner, timing views of every corner (the group's
-       mean clock insertion moved from 267.9 to 268.2 ps at SS and from 163.0 to 163.1 ps at
-       FF); the SDC of both modes in one respect only: their 728 port delays name as
-       ``-reference_pin`` the register nearest the tree's mean arrival, which is now
-       ``u_manager.next_slot[105]`` in place of ``next_slot[379]``
-     - abstract (the same bytes as release 1.1's)
-   * - ``froghopper_tsr``
-     - GDS, which merges the new groups; timing views, which take the groups' new views
-     - the layout (the same bytes as release 1.1's DEF, checked by ``make eco-own-checks``),
-       and the netlists, abstract and SDC, which are written from it (the same bytes); the
-       SPEF of every corner, which differs from release 1.1's in its date line only
-
-The table compares the checksums of the two manifests that run 27 wrote from a clean clone of
-release 1.2's commit; the top's SPEF and the partition's SDC, whose checksums differ, were also
-compared line by line.
+Release 2.0 hands off one chip again, built from the RTL with ``PCR_OFFSET`` and the spare
+cells: every view below for each level, and for each level also
+``build/handoff/LEVEL/LEVEL.spares.tsv``, the list of its spare cells (name, group, kind, cell,
+place in um, orientation, clock net of each spare flop), written from the final DEF and read
+back against it (``scripts/spare_list.py``). The pins and the outline of both levels are
+release 1.1's, so the abstracts keep their pins; every other view changed with the new layout.
+Release 1.2's views are built from its commit 3915948 (README), where this section of the notes
+gives them.
 
 Views
 -----

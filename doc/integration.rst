@@ -7,11 +7,11 @@ Froghopper-TSR is the transport stream router of a cable edge-QAM chip, hardened
 east of a strip of top logic on the west. Ingress, the register interface, resets and test
 enter on the west edge, and each group's egress leaves on the east edge level with the group.
 
-The figures come from release 1.1. Run 20 (Closing sign-off of release 1.1) is its
-``make signoff`` from a clean clone, which gave SIGNOFF PASS at both levels and passed every own
-check. Its sign-off, power, static drop, clock tree check, ECO log and flat timing are quoted
-here. The outline, the pins and the supply grid are those of run 16, which no later change
-moved.
+The figures come from release 2.0. Run 29 is its ``make signoff`` with the figures recorded,
+which gave SIGNOFF PASS at both levels and passed every own check, and run 30 repeated it from
+a clean clone. Its sign-off, power, static drop, clock tree check, ECO log and flat timing are
+quoted here; tables marked run 20 are release 1.1's and were not measured again. The outline,
+the pins and the supply grid are those of run 16, which no later change moved.
 
 Outline and pins
 ----------------
@@ -155,29 +155,29 @@ the pins earlier than the chip's registers that exchange data with the block, by
 below, so that both sides see one edge. The port budgets assume this.
 
 .. list-table:: Insertion from the clock pin, midway between early and late arrival, in ps
-   (run 20, clock tree check)
+   (run 29, clock tree check)
    :header-rows: 1
 
    * - tree
      - registers
      - SS, min / mean / max
      - FF, min / mean / max
-   * - ``clk``, the top's own registers
-     - 2,662
-     - 431.3 / 482.7 / 505.1
-     - 263.0 / 298.9 / 317.9
+   * - ``clk``, the top's own registers (spare flops among them)
+     - 2,708
+     - 462.9 / 534.0 / 565.4
+     - 291.0 / 332.6 / 358.1
    * - ``clk``, each group (pin arrival plus the partition's mean)
-     - 5,374 in each
-     - group means 491.6 to 512.1
-     - group means 301.6 to 328.5
-   * - ``aclk``, the bridge
-     - 173
-     - 491.1 / 493.8 / 495.1
-     - 281.0 / 286.8 / 289.6
+     - 5,497 in each
+     - group means 547.1 to 562.6
+     - group means 339.1 to 348.7
+   * - ``aclk``, the bridge (its spare flops among them)
+     - 177
+     - 584.9 / 587.5 / 589.1
+     - 334.2 / 339.5 / 342.1
    * - ``clk`` inside one partition, from its own pin
-     - 5,374
-     - 202.9 / 267.9 / 291.6
-     - 125.9 / 163.0 / 185.1
+     - 5,497
+     - 198.6 / 260.3 / 283.3
+     - 120.0 / 153.5 / 168.4
 
 Some registers run ahead of their tree's mean by plan (Froghopper-TSR plan, section Clock
 schedule), which sets the minimum of each row: the 290 ingress capture registers at the top,
@@ -192,7 +192,7 @@ Balance of the groups
 The top's tree reaches each group's clock pin earlier than the top's registers by the group's
 own insertion, so that the tap registers beside a group and the group's registers see one edge.
 Each group is measured as its pin's arrival plus the partition's mean insertion behind a
-``BUFx2`` (267.9 ps at SS and 163.0 ps at FF), which the views' sessions write, against the mean
+``BUFx2`` (260.3 ps at SS and 153.5 ps at FF in run 29), which the views' sessions write, against the mean
 of the top's ``clk`` registers other than the ingress ones. The tree builder itself balances
 against the views' latest register. Delay buffers after a group's leaf then bring an early
 group to within 5 ps on the mean of SS and FF on the tree's estimate, again after global
@@ -201,75 +201,44 @@ group earlier, so a group that routing makes late stays late. ``aclk`` gets a ch
 at its root until its mean arrival at SS reaches that of the ``clk`` registers, and the ECO
 stage balances it against ``clk`` at the ring master in the same way.
 
-.. list-table:: Offsets in ps, late positive, SS / FF (run 20)
+.. list-table:: Offsets in ps, late positive, SS / FF (run 29)
    :header-rows: 1
 
    * - clock pin
-     - tree's estimate
-     - global routing, before / after
-     - buffers
      - ECO, on the extraction
      - clock tree check, against all the top's registers
    * - ``u_group_0``
-     - +34.5 / +32.1
-     - +4.6 / +16.7, unchanged
-     - 0
-     - +24.7 / +26.6
-     - +29.4 / +29.6
+     - +8.1 / +3.9
+     - +13.1 / +6.5
    * - ``u_group_1``
-     - +27.4 / +21.4
-     - +0.6 / +8.5, unchanged
-     - 0
-     - +12.0 / +11.5
-     - +16.6 / +14.5
+     - +20.6 / +10.2
+     - +25.5 / +12.7
    * - ``u_group_2``
-     - +14.3 / +3.1
-     - -6.4 / -4.9, +8.4 / +3.6
-     - 1
-     - +15.9 / +4.2
-     - +20.6 / +7.2
+     - +18.7 / +8.3
+     - +23.7 / +10.8
    * - ``u_group_3``
-     - +20.5 / +9.1
-     - -1.5 / -0.2, unchanged
-     - 0
-     - +5.6 / -0.1
-     - +10.3 / +2.9
+     - +11.3 / +7.7
+     - +16.3 / +10.2
    * - ``u_group_4``
-     - +6.4 / +3.1
-     - -16.0 / -7.6, +0.3 / +2.1
-     - 1
-     - +7.4 / +2.7
-     - +12.0 / +5.6
+     - +17.3 / +7.2
+     - +22.3 / +9.7
    * - ``u_group_5``
-     - +2.1 / -0.3
-     - -19.8 / -10.4, -2.2 / -0.5
-     - 1
-     - +4.3 / -0.3
-     - +8.9 / +2.7
+     - +17.8 / +7.4
+     - +22.7 / +10.0
    * - ``u_group_6``
-     - +14.3 / +9.0
-     - -10.4 / -3.7, +4.3 / +4.8
-     - 1
-     - +18.0 / +10.8
-     - +22.7 / +13.7
+     - +23.6 / +13.5
+     - +28.6 / +16.1
    * - ``u_group_7``
-     - +28.8 / +21.9
-     - +1.7 / +7.0, unchanged
-     - 0
-     - +13.9 / +11.7
-     - +18.6 / +14.6
+     - +21.3 / +13.1
+     - +26.2 / +15.6
    * - ``aclk`` at the bridge against ``clk`` at the ring master
-     -
-     -
-     - 0
-     - -0.1 / -17.6
-     - -0.2 / -17.6
+     - +28.3 / -13.6
+     - +28.4 / -13.6
 
 The clock tree check counts the ingress registers into the top's mean, which puts it 3 to 5 ps
 earlier than the ECO's. The plan holds each offset to 5% of the ``clk`` period, 48.8 ps,
-at SS and FF (Froghopper-TSR plan, section Clocking). ``u_group_0`` has the least room: its
-trunk is the longest, from the clock pin at mid-height to the north end, and routing made it
-about 20 ps later at SS against the top's registers than on global routing.
+at SS and FF (Froghopper-TSR plan, section Clocking). In run 29 ``u_group_6`` has the least room,
+28.6 ps late at SS; no group needed a delay buffer in the ECO stage.
 
 Budget reference
 ~~~~~~~~~~~~~~~~
@@ -372,7 +341,7 @@ and 2.5% at the top. The two add, since the partition's pins sit at the top grid
 voltage. The figures count from the bump points, so drop in the package and the bumps is not
 in them.
 
-.. list-table:: Run 20
+.. list-table:: Run 29
    :header-rows: 1
 
    * - level
@@ -382,36 +351,36 @@ in them.
      - power
    * - ``service_group``
      - 0.5%
-     - 0.37%
-     - 0.25%
-     - 41.5 mW for one group
+     - 0.32%
+     - 0.29%
+     - 41.9 mW for one group
    * - ``froghopper_tsr``
      - 2.5%
-     - 1.87%
-     - 2.36%
-     - 339.9 mW, the eight groups included at 41.5 mW each
+     - 1.89%
+     - 2.38%
+     - 342.6 mW, the eight groups included at 41.9 mW each
    * - both, added
      - 3%
-     - 2.24% at most
-     - 2.61% at most
+     - 2.21% at most
+     - 2.66% at most
      -
 
 At the top ``VSS``, with fewer bumps, is the tighter rail. The partition's worst ``VDD`` drop
-lies at ``macro_clock_1``, one of the clock buffers that the clock schedule adds for the SRAMs,
-at the north edge.
+lies at a clock buffer of its tree (``clkbuf_4_10__f_clk``) and its worst ``VSS`` drop at one
+that the clock schedule adds for the capture registers.
 
 Scan and test
 -------------
 
 Every functional register is a scan flop (``SDFH*``), and the four flops of the two reset
-synchronizers stay outside the chains. Chains never mix ``clk`` and ``aclk`` and never cross
+synchronizers and the spare flops stay outside the chains. Chains never mix ``clk`` and ``aclk`` and never cross
 from a group to the top. The chains are stitched by location after placement and again after
 the clock tree, in the order of the tree, with the same ports and lengths. The scan shift
-simulation of run 20's final netlists shifts through every chain from its ``scan_in`` port to
+simulation of run 29's final netlists shifts through every chain from its ``scan_in`` port to
 its ``scan_out`` port. At the top, each group's 20 chains pass between the block's pins and the
 group's pins through buffers only.
 
-.. list-table:: Scan chains (run 20)
+.. list-table:: Scan chains (run 29)
    :header-rows: 1
 
    * - ports
@@ -420,7 +389,7 @@ group's pins through buffers only.
      - clock
    * - ``scan_in[20N+k]``, ``scan_out[20N+k]``, group N = 0 to 7, k = 0 to 19
      - 160 (20 in each group)
-     - 268 or 269 (5,374 in each group)
+     - 271 or 272 (5,423 in each group)
      - ``clk``
    * - ``scan_in[174:160]``, ``scan_out[174:160]``
      - 15
@@ -494,17 +463,16 @@ both modes. The shift mode keeps the functional budgets on the functional ports.
      -
      -
 
-In the top's sign-off of run 20 the worst setup path at SS runs from ``eg1_ready`` into
-``u_group_1`` (+52.4 ps), so the egress ready inputs have the least room. The worst hold path at
-FF runs from ``scan_in[174]`` into the first flop of a top chain (+10.6 ps), and the worst on a
-functional port from ``ing0_data[80]`` into its ingress register (+12.1 ps).
+In the top's sign-off of run 20 (release 1.1) the worst setup path at SS ran from ``eg1_ready``
+into ``u_group_1`` (+52.4 ps), so the egress ready inputs had the least room. In run 29 the top's
+setup at SS is +94.3 ps and its hold at FF +10.3 ps; those paths were not read again.
 
 The partition's budgets were revised once, from flat timing of run 15, and run 16 is the first
-layout closed against them. Release 1.1 keeps them. The rule and the table before and after the
+layout closed against them. Releases 1.1 to 2.0 keep them. The rule and the table before and after the
 revision are in Partition port budgets against flat timing, section Revision. The flat slack
 below is the worst of any path through that port group's pins in the eight instances.
 
-.. list-table:: Partition (``service_group``) after the revision, with run 20's flat slack
+.. list-table:: Partition (``service_group``) after the revision, with run 29's flat slack
    :header-rows: 1
 
    * - port group
@@ -515,43 +483,43 @@ below is the worst of any path through that port group's pins in the eight insta
    * - ``bus_*`` except ``bus_ready``
      - in
      - 240 / 0
-     - +371.4
-     - +25.6
+     - +412.9
+     - +23.1
    * - ``bus_ready``
      - out
      - 520 / 15
-     - +379.0
-     - +38.6
+     - +542.6
+     - +69.8
    * - ``rst_n``
      - in
      - 210 / 10
-     - +171.5
-     - +49.3
+     - +160.9
+     - +59.9
    * - ``ring_in_flit``
      - in
      - 600 / 10
-     - +272.4
-     - +46.1
+     - +337.9
+     - +51.4
    * - ``ring_out_flit``
      - out
      - 420 / 15
-     - +320.2
-     - +46.1
+     - +395.9
+     - +51.4
    * - ``eg_*`` except ``eg_ready``
      - out
      - 780 / 15
-     - +219.2
-     - +8.6
+     - +272.2
+     - +10.0
    * - ``eg_ready``
      - in
      - 560 / -35
-     - +47.4
-     - +23.5
+     - +91.1
+     - +31.5
    * - ``scan_en``, mode ``func``
      - in
      - 400 / 70
-     - +107.8 (all scan ports)
-     - +17.1 (all scan ports)
+     - +132.8 (all scan ports)
+     - +12.9 (all scan ports)
    * - ``scan_in``, mode ``func``
      - in
      - 680 / -15
@@ -565,13 +533,13 @@ below is the worst of any path through that port group's pins in the eight insta
    * - ``scan_in``, ``scan_out``, mode ``shift``
      - in, out
      - 3,500 / 0
-     - +6,531.3 (all scan ports)
-     - +17.1 (all scan ports)
+     - +6,556.2 (all scan ports)
+     - +12.9 (all scan ports)
 
 Timing results
 --------------
 
-.. list-table:: Sign-off slack in ps (run 20)
+.. list-table:: Sign-off slack in ps (run 29)
    :header-rows: 1
 
    * - level
@@ -581,19 +549,19 @@ Timing results
      - shift setup, SS
      - shift hold, FF
    * - ``service_group``
-     - +21.4
-     - +26.2
-     - +8.7
-     - +6,224.8
-     - +8.7
+     - +30.1
+     - +27.5
+     - +9.0
+     - +6,248.9
+     - +9.0
    * - ``froghopper_tsr``
-     - +52.4
-     - +36.4
-     - +10.6
-     - +6,536.3
-     - +10.6
+     - +94.3
+     - +11.5
+     - +10.3
+     - +6,567.7
+     - +10.3
 
-.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 20)
+.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 29)
    :header-rows: 1
 
    * - mode
@@ -604,34 +572,34 @@ Timing results
      - ``aclk`` at the bridge less ``clk`` at the ring master
    * - ``func``
      - SS
-     - +33.3
-     - +26.2
+     - +27.5
+     - +12.9
      - 0
-     - -0.1
+     - +28.3
    * - ``func``
      - FF
-     - +251.7
-     - +8.6
+     - +289.8
+     - +9.1
      - 0
-     - -17.6
+     - -13.6
    * - ``shift``
      - SS
-     - +6,531.3
-     - +26.2
+     - +6,556.2
+     - +17.2
      - 0
-     - -0.1
+     - +28.3
    * - ``shift``
      - FF
-     - +6,718.5
-     - +8.6
+     - +6,754.3
+     - +9.1
      - 0
-     - -17.6
+     - -13.6
 
-The worst flat hold path at FF runs from ``u_group_3``'s egress register to ``eg3_valid``
-(+8.6 ps), and the worst inside a group is a scan link in ``u_manager`` (+9.1 ps). The
-partition's own worst hold at FF (+8.7 ps, run 20) runs from ``bus_valid`` into its capture
-register. The flat setup at SS is set inside every group, from a ring register into the pacer's
-token count (+33.3 ps).
+The groups' egress and scan outputs are padded at the top to 20 ps of hold at FF, since flat
+timing counts their budget from the register nearest the chip's mean clock, about 10 ps later
+at FF than the top's own reference; without that they read +0.1 ps flat (run 29). The flat
+setup at SS is set inside the groups, from a ring register into the pacer's token count
+(+27.5 ps in ``u_group_2``).
 
 Crosstalk
 ---------
@@ -660,27 +628,28 @@ What rests on estimates
   constraints derate the macros by 10% in place of 5%. Every path through a macro is an
   estimate, the worst flat hold path among them.
 - Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
-  ``fakeram_256x128``, so 18 mW of each group's 41.5 mW (run 20) is assumed.
+  ``fakeram_256x128``, so 18 mW of each group's 41.9 mW (run 29) is assumed.
 - The static drop assumes the bump pattern under Bumps.
 - The kit has one set of extraction rules, so the parasitics of a level are the same at SS, TT
   and FF.
 - The kit's technology LEF has no antenna rules, so the abstracts carry no antenna values and
   the antenna check did not apply (run 20).
 
-Open items as of run 20
+Open items as of run 30
 -----------------------
 
-- The project's pending list is empty: run 20 passed the sign-off of both levels and every own
-  check.
+- The project's pending list is empty: runs 29 and 30 passed the sign-off of both levels and
+  every own check.
 - Crosstalk is not timed (see Crosstalk).
-- ``u_group_0`` reaches its registers 29.4 ps after the top's registers at SS and 29.6 ps at
-  FF, against the 48.8 ps that the plan allows (see Balance of the groups).
-- DRC ran on the sign-off's draw of windows only: 392 of the top's 1,960 and 44 of the
-  partition's 216 (run 20).
+- The groups' clocks run 13.1 to 28.6 ps late at SS against the top's registers, against the
+  48.8 ps that the plan allows (see Balance of the groups).
+- DRC ran on the sign-off's draw of windows only (392 of the top's 1,960 and 44 of the
+  partition's 216).
 - The hand-off leaves some comparisons undone: the GDS is not compared with the final DEF shape
   by shape, the views have been read back by the same timer only and not compared with flat
   timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,
   section What is not checked).
+- No fix has yet been made on the spare cells (see Spare cells).
 
 PCR offset (release 1.2)
 ------------------------
@@ -690,6 +659,32 @@ steps) to the residence of its PCR packets, to cover the modulator bank's delay 
 link. The chip's boot software should write the configuration's delay to block 15, offset
 0x000C, once the core reset has ended, since ``rst_n`` clears it and ``aresetn`` alone leaves
 it. Packets whose word 0 leaves while the write is on its way may take either value
-(Froghopper-TSR interface, section Contention). The group's ports, pins and outline are those of
-release 1.1, so the top and the chip need no change.
+(Froghopper-TSR interface, section Contention). From release 2.0 the register is part of the
+RTL, and a packet uses the count and offset of the cycle before its word 0 acceptance. The
+group's ports, pins and outline are those of release 1.1, so the top and the chip need no
+change.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for metal-only fixes: 37 groups in each service group
+and 25 at the top, each of two ``INVx2``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``, two ``SDFHx1`` and
+two ``TIELOx1``, all LVT (Froghopper-TSR plan, section Spare cells). ``make handoff`` lists
+every spare of each level, with its group, kind, cell, place and clock net, in
+``build/handoff/LEVEL/LEVEL.spares.tsv``, read back against the final layout. A fix uses them
+as follows:
+
+- Every spare input is tied low by its group's two tie cells and every output is open. A fix
+  reconnects them in metal: it cuts the tie net at the pins it takes and joins them to the
+  design's nets, and leaves the other spares as they are.
+- The spare flops are on the clock tree already, each on a leaf of ``clk`` (the bridge's groups
+  on ``aclk``), at the tree's mean. They have no reset; a fix builds one from spare gates. A
+  spare flop joins a scan chain by cutting one link, as the plan describes, which inverts the
+  chain's polarity behind it.
+- Every register of the partition lies within 30 um of a spare flop and every register of the
+  top within 60 um (``make check-spares``), so a fix adds at most twice that in wire.
+- The spares are ``dont_touch`` and named ``spare_gNN_KIND_I``. An ECO on them keeps the base
+  layers frozen and lists the spares that it takes by name, as the ECO stage writes them.
+- A fix inside a group changes all eight instances, since the partition is one layout.
 
