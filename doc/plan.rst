@@ -669,5 +669,6 @@ The sign-off command runs on each level. The project's own scripts measure what 
 not: flat timing with extracted parasitics over all eight instances at both corners, the
 budget table, utilization, channels between groups, SLVT share per level, scan chain
 length and domain, the scan shift simulation, the four-state reset simulation, the
-header-to-buffer-write latency, and the clock trees' insertion and skew at each level.
+header-to-buffer-write latency, the clock trees' insertion and skew at each level, and the
+spare cells of each level.
 ``make handoff`` writes the hand-off views of both levels and reads each one back.
