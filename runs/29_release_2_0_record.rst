@@ -88,7 +88,7 @@ and wrote the figures now in ``runs/signoff.csv``. Every own check passed.
      - +21.4 / +8.7 ps
      - +30.1 / +9.0 ps
      - +52.4 / +10.6 ps
-     - +94.3 / +10.1 ps
+     - +94.3 / +10.3 ps (+10.1 at TT)
    * - cells, final (spares among them)
      - 22,277
      - 22,823 (592)
@@ -138,8 +138,8 @@ sign-off reads at +30.1 ps.
 
 Against the targets of this release: partition setup +30.1 ps (at least +21.4) is met; flat
 setup +27.5 ps misses +33.3, and its cause is the token path above. Hold at FF is +9.0 ps in the
-partition (at least +8.7) and +9.1 ps flat (at least +8.6); the top's +10.1 ps lies under release
-1.1's +10.6 ps, above its 10 ps repair margin. Hold buffers are 475 in the partition (at most
+partition (at least +8.7) and +9.1 ps flat (at least +8.6); the top's +10.3 ps (+10.1 ps at TT) lies
+under release 1.1's +10.6 ps, above its 10 ps repair margin. Hold buffers are 475 in the partition (at most
 565). At the top they are 1,891 against 1,432, by class: ingress data 786 (527), bridge and ring
 master 381 (220), other 496 (281; 144 of them the output buffers above), scan 166 (331), port
 inputs 62 (56). The ingress and bridge classes follow the top's tree, whose ``clk`` registers
