@@ -1,6 +1,164 @@
 Froghopper-TSR release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is the base for the next tape-out. Release 1.2's group register ``PCR_OFFSET`` is
+folded into the RTL, the model and the bench and laid out with the rest, and both levels carry
+spare cells for later metal-only fixes. What is seen at the ports is release 1.2's, except
+that a packet now uses the count and the ``PCR_OFFSET`` value of the cycle before its word 0
+acceptance, two cycles younger than in release 1.2 (Froghopper-TSR interface, section PCR
+correction). Pins, outlines, port budgets (the one revision of run 16) and the power grid are
+unchanged.
+
+Release 2.0 is signed off by one ``make signoff`` from a clean clone of commit e7afb84 (run 30),
+with the locked limits compared against the figures that run 29 recorded: SIGNOFF PASS at both
+levels, and every own check passing, flat timing at SS and FF in both modes and the spare-cell
+check included. ``make handoff`` then wrote and read back every view. The release commit adds
+the run's record and the documents to e7afb84, and drops release 1.2's ECO hooks from
+``tools/``, which nothing on main calls. It carries the tag ``v2.0``.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the ring stop's ``PCR_OFFSET`` register, decode and read path are the patch's; the count
+  plus offset is one 32-bit register stage in ``pcr_correct`` in place of the ECO's three byte
+  stages (Froghopper-TSR plan, section RTL freeze).
+- Release 1.2's ECO (``eco/``, ``signoff/service_group_eco.toml``,
+  ``signoff/froghopper_tsr_eco.toml`` and its hooks in ``tools/``) described a change on release
+  1.1's database. It left main and is kept at release 1.2's commit 3915948 (tag ``v1.2``),
+  which still builds both earlier releases (README).
+- Spare cells: 37 groups of 16 cells in the partition (592 cells, 2.6%) and 25 at the top (400,
+  3.0%): inverters, buffers, NAND2, NOR2, AOI22, OAI22, XOR2, AO22 and two ``SDFHx1`` each, tied
+  low, outputs open, ``dont_touch``, named ``spare_gNN_KIND_I``. Every register lies within 30 um
+  (partition) or 60 um (top) of a spare flop. The spare flops are clocked from the tree's
+  leaves, on ``aclk`` in the bridge's groups, and on no scan chain. The plan derives all of it
+  (Froghopper-TSR plan, section Spare cells), and review cases 39 to 44 changed it before the
+  recorded run. ``make check-spares`` holds it in CI and on the final layouts, and ``make
+  handoff`` lists every spare with its kind and place.
+- The top's ECO stage brings the groups' egress and scan outputs to 20 ps of hold at FF, since
+  flat timing counts their budget from a later reference than the top's own (run 29).
+- Bench: the ``pcr`` run takes word 0 at the first edge after a ``PCR_OFFSET`` write response;
+  the new ``counter_carry`` test carries the port counters and the master-time count across
+  65,536 events (133,030 cycles, 4.6 s); seven planted faults are sign-off faults of the
+  partition (``[[fault]]``), release 1.2's five, the offset taken one packet late and a bench
+  fault that releases egress a cycle late. The top's mutant in the high half of
+  ``PORT0_STRAY_BEATS``, a survivor since release 1.0, is caught.
+- Each level's SLVT share is measured on its final netlist (``make slvt-share``). Measured that
+  way, release 1.1 had 8.1% in the partition and 3.6% at the top, and release 1.2 8.0% and
+  3.6% (run 28); the 12.4% given for release 1.1 was the placed partition's.
+- The README's pictures are release 2.0's final layouts, with one of each level's spare cells.
+- A later ``[frozen]`` table lists its cells under ``except`` from the ECO stage that changed
+  them, in a file that names its generator, or as a pattern with its reason. Release 2.0 has no
+  ``[frozen]`` table.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, 1.2 (run 26)
+     - partition, 2.0 (run 29)
+     - top, 1.2 (run 26)
+     - top, 2.0 (run 29)
+   * - sign-off
+     - PASS (``service_group_eco``)
+     - PASS, 29 checks
+     - PASS (``froghopper_tsr_eco``)
+     - PASS, 29 checks
+   * - setup at SS / hold at FF
+     - +12.3 / +9.0 ps
+     - +30.1 / +9.0 ps
+     - +45.2 / +10.6 ps
+     - +94.3 / +10.3 ps (+10.1 at TT)
+   * - cells, final (spare cells)
+     - 22,604
+     - 22,823 (592)
+     - 12,494
+     - 13,235 (400)
+   * - cells without spares (run 28)
+     -
+     - 22,104
+     -
+     - 12,930
+   * - hold buffers
+     - 606
+     - 475
+     - 1,432
+     - 1,891
+   * - SLVT share, final netlist
+     - 8.0%
+     - 7.9%
+     - 3.6%
+     - 2.4%
+   * - power (assumed macro power)
+     - 41.7 mW
+     - 41.9 mW
+     - 341.6 mW
+     - 342.6 mW
+   * - static drop, VDD / VSS
+     - 0.45% / 0.25%
+     - 0.32% / 0.29%
+     - 1.88% / 2.37%
+     - 1.89% / 2.38%
+   * - mutants caught, all / control
+     - 30 / 20 of 30 / 20
+     - 30 / 20 of 30 / 20
+     - 30 / 19 of 30 / 20
+     - 30 / 20 of 30 / 20
+
+Flat timing of both levels passed at SS and FF in both modes: setup +27.5 ps at SS, hold +12.9
+ps at SS and +9.1 ps at FF (run 29), against +11.6, +26.4 and +8.7 ps in release 1.2. The drops of
+the two levels add to 2.21% on VDD and 2.66% on VSS against 3%. The header latency is 8 cycles
+in every group. Run 30 repeated every figure of run 29, with both levels' final layouts the same bytes, and
+the ``record`` check passed against run 29's figures.
+
+Targets of this release beside the specification's:
+
+- Partition setup at SS +30.1 ps, not below release 1.1's +21.4 ps: met.
+- Flat setup +27.5 ps against release 1.1's +33.3 ps: missed. The worst flat path lies inside
+  ``u_group_2``, from the ring stop's ``rate_q`` of channel 16 through the pacer's token carry
+  chain (nine majority cells, then an AO33 tree) to its token count, the partition's own worst
+  path, which its sign-off reads at +30.1 ps.
+- Hold at FF +9.0 ps in the partition (at least +8.7) and +9.1 ps flat (at least +8.6): met. The
+  top's +10.3 ps at FF (+10.1 ps at TT) lies under release 1.1's +10.6 ps and above the 10 ps
+  that its hold repair aims at.
+- Hold buffers 475 in the partition (at most 565): met. At the top 1,891 against 1,432, by
+  class (release 1.1 in brackets): ingress data 786 (527), bridge and ring master 381 (220),
+  other 496 (281, of them the 144 buffers at the groups' outputs for flat hold), scan 166
+  (331), port inputs 62 (56). The ingress and bridge classes follow the top's clock tree,
+  whose ``clk`` registers arrive at 332.6 ps at FF against 298.9 ps in release 1.1, with
+  ``aclk`` matched to them; the top's RTL and scripts are release 1.1's, and the tree moved
+  with the partition's new views (run 28). What in the tree builder moved it was not traced.
+- Header latency 8 cycles in every group: met.
+- Cells per level with and without spares: above.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flat setup margin and the top's hold buffers, as above.
+- No fix has been tried on the spare cells: the plan's re-link of a spare flop into a chain,
+  the reach's wire estimate and the use of a spare flop in a gated domain are worked on paper
+  only (Froghopper-TSR design review, case 44).
+- Four of the partition's coverage groups stand inside SRAM pin channels, since no spot outside
+  reaches the write-data registers deep in them; they take room that hold buffers in front of
+  the macro pins could use (none is there now).
+- The spare check finds the bridge's groups by recounting each unit's share from the layout, and
+  does not check that each tap of the spine holds a group (each does in run 29).
+- A ``PCR_OFFSET`` value taken up to five cycles late cannot be seen at the ports: the bench
+  failed on a delay of six cycles and passed on five (a probe on copies, tb/README.rst).
+- The high halves of ``PORTn_PACKETS``, ``SYNC_ERRORS`` and ``FRAMING_ERRORS`` are not reached
+  by any run (about 786,000 cycles each).
+- The top's release 1.1 open items stand: crosstalk is not timed, and DRC runs on the
+  sign-off's draw of windows only. ``u_group_0``'s clock offset, 29.8 ps in release 1.2, is 13.1
+  ps at SS now, and the largest is ``u_group_6``'s 28.6 ps, against 48.8 ps.
+- The release commit differs from the commit of run 30 by records, documents and four unused
+  hooks in ``tools/``; CI passed 7 of 7 steps in 720 s on commit 29353ac, which has the
+  release commit's code (run 30).
+
 Release 1.2
 -----------
 
@@ -35,8 +193,8 @@ intermediate instead, and in run 26 every stage ran once.
 How the ECO was made
 ~~~~~~~~~~~~~~~~~~~~
 
-- The RTL, model and testbench change is one patch (``eco/release_1_2.patch``), applied by
-  ``make eco-src`` to a copy. The new register sits in the ring stop behind its own clock
+- The RTL, model and testbench change is one patch (``eco/release_1_2.patch``, kept at commit
+  3915948 from release 2.0 on), applied by ``make eco-src`` to a copy. The new register sits in the ring stop behind its own clock
   gate, decoded beside the register select of release 1.1 so that the select stays as it was.
   The count plus the offset is added a byte a stage over three cycles ahead of the residence,
   whose subtractor is kept; the specification's tolerance of 16 cycles on the count at word 0

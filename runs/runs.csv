@@ -102,3 +102,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 29_release_2_0_record service_group,service_group,sign-off,30.1,0.0,9.0,,0,4005.9
 29_release_2_0_record froghopper_tsr,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
 29_release_2_0_record flat,froghopper_tsr flat,final,27.5,0.0,9.1,,,
+30_release_2_0 service_group,service_group,sign-off,30.1,0.0,9.0,,0,4005.9
+30_release_2_0 froghopper_tsr,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
+30_release_2_0 flat,froghopper_tsr flat,final,27.5,0.0,9.1,,,
