@@ -17,7 +17,7 @@ with the locked limits compared against the figures that run 29 recorded: SIGNOF
 levels, and every own check passing, flat timing at SS and FF in both modes and the spare-cell
 check included. ``make handoff`` then wrote and read back every view. The release commit adds
 the run's record and the documents to e7afb84, and drops release 1.2's ECO hooks from
-``tools/``, which nothing on main calls. It carries the tag ``v2.0``.
+``tools/``, which nothing on main calls. It is commit 4779ce8 and carries the tag ``v2.0``.
 
 What changed since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

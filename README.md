@@ -19,7 +19,7 @@ Froghopper-TSR plan, section Spare cells). `make signoff` with `--record` (run 2
 figures in `runs/signoff.csv`; one `make signoff` from a clean clone of commit e7afb84 with the
 locked limits compared (run 30) then gave SIGNOFF PASS at both levels, and every own check
 passed, flat timing at SS and FF in both modes included. `make handoff` wrote and read back
-every view with the spare-cell lists. Release 2.0 (tag `v2.0`) adds the
+every view with the spare-cell lists. Release 2.0 (commit 4779ce8, tag `v2.0`) adds the
 run's record and the documents to e7afb84. The release notes (Froghopper-TSR release notes)
 give what changed since release 1.2, the figures of each run, and what is open or unchecked.
 
