@@ -39,6 +39,8 @@ $(BUILD)/stamps/built/%.sha256: $(BUILD)/% FORCE
 
 RTL_PACKAGE := rtl/tsr_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+# The simulation checks may take another copy of the RTL (release 2.1's patched one).
+SIM_RTL_FILES ?= $(RTL_FILES)
 
 export PLATFORM_DIR PRIMARY_TAG TAP_CELL PORT_BUFFER_CELL SCAN_FLOP_PATTERN CLOCK_GATE_CELL
 export TECH_LEF SC_LEF MACRO_LEF_FILES MACRO_LIB_FILES PNR_DONT_USE
@@ -411,7 +413,7 @@ froghopper_tsr_SCAN_NEEDS := $(BUILD)/froghopper_tsr/3_place.odb $(BUILD)/servic
 # is the flit's valid bit. The top runs with the RTL of its groups.
 service_group_RESET_OPTIONS := --clock clk=488 --reset rst_n --from-edge 1 --control-bit 'ring_out_flit[53]'
 froghopper_tsr_RESET_OPTIONS := --clock clk=488 --clock aclk=976 --reset rst_n --reset aresetn --from-edge 5 \
-    $(addprefix --source ,$(filter-out %/froghopper_tsr.sv rtl/froghopper_tsr.sv,$(RTL_FILES)))
+    $(addprefix --source ,$(filter-out %/froghopper_tsr.sv rtl/froghopper_tsr.sv,$(SIM_RTL_FILES)))
 
 define simulation_rules
 .PHONY: scan-sim-$(1) reset-sim-$(1)
@@ -428,7 +430,7 @@ endef
 $(eval $(call simulation_rules,service_group))
 $(eval $(call simulation_rules,froghopper_tsr))
 
-LATENCY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
+LATENCY_SOURCES = $(SIM_RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/tsr_ingress_driver.sv
 
 .PHONY: latency-check sim-checks test-sim-checks
 latency-check:
@@ -804,3 +806,4 @@ test-handoff: export READ_UNTIMED =
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_LIBS_$(corner) = $(call handoff_libs,service_group,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_SPEF_$(corner) = $(HANDOFF_DIR)/service_group/service_group_$($(corner)_SPEF).spef))
 
+include eco/eco.mk

@@ -185,7 +185,9 @@ Service groups
 Every packet that reaches the bus is seen by all eight groups. Each group decides, once for
 every packet, exactly one outcome: enqueued on a channel, or dropped as a miss, by the cap,
 as full, or as aborted. So for each group the sum of ``ENQUEUED[c]`` over its channels and
-its four drop counters grows by one for every packet counted in ``PORTn_PACKETS``.
+its four drop counters grows by one for every packet counted in ``PORTn_PACKETS``, except
+for null packets (PID 0x1FFF), which no group counter counts (changed in release 2.1, see
+Null packets).
 
 Lookup
 ~~~~~~
@@ -197,6 +199,22 @@ The set index is the 8-bit hash of tag and PID::
 Both ways of that set are read. A way hits when its entry is valid and its tag and input
 PID equal the packet's. Software keeps at most one hit per set. If both ways hit, way 0 is
 taken. A hit whose entry has a channel of ``CHANNELS`` or more counts as a miss.
+
+Null packets
+~~~~~~~~~~~~
+
+A packet whose input PID is 0x1FFF is a null packet (stuffing). From release 2.1, every
+group treats it as a miss whatever its table holds, and an entry written with input PID
+0x1FFF is kept and read back as written but never hits. A null packet:
+
+- takes no slot and no count against a cap, and is never sent on egress;
+- leaves every table entry as it was, continuity counters included;
+- is counted in no group counter. ``DROP_MISS`` does not count it, and neither does
+  ``DROP_ABORT`` when it ends aborted, because it never holds a slot.
+
+The top counts null packets as before in ``PORTn_PACKETS`` and its other port counters, and
+they take the bus like any packet. PIDs that differ from 0x1FFF in any bit (0x1FFE or
+0x0FFF, say) are looked up as in release 2.0.
 
 Table entry (64 bits):
 
@@ -237,7 +255,8 @@ Table entry (64 bits):
 Continuity counters
 ~~~~~~~~~~~~~~~~~~~
 
-A packet carries payload when its adaptation field control is 01 or 11. On a hit:
+A packet carries payload when its adaptation field control is 01 or 11. On a hit (a null
+packet never hits, so it moves no counter):
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +507,7 @@ Group registers (block 0 to 7, and 15 for writes)
      - ``DROP_MISS``
      - RO
      - 0
-     - packets dropped as a miss
+     - packets dropped as a miss, null packets not included (changed in release 2.1)
    * - 0x0024
      - ``DROP_CAP``
      - RO
@@ -616,6 +635,13 @@ Contention
        port 0 first. The other port's ready stays low until its slot.
    * - software writes an entry while a packet of the same set is looked up
      - the write waits until that lookup's write-back, then lands (see Table access)
+   * - software writes or reads an entry while a null packet of the same set is looked up,
+       the entry holding input PID 0x1FFF before or after the write (release 2.1)
+     - the command waits for the lookup's window as for any packet, then lands. The null
+       packet misses whichever entry it reads and writes nothing back, so the entry ends as
+       software wrote it, and no counter moves
+   * - a null packet ends aborted (release 2.1)
+     - no group counter moves, as for a null packet that ends normally
    * - a table command right after ``rst_n`` ends
      - it waits until the group has cleared its table, then lands, and is never cleared
    * - a packet is linked to a channel whose only packet the pacer takes in that cycle
