@@ -613,6 +613,87 @@ An own check (``make check-spares``, in CI's floorplan check and on both final l
 the count and kinds of every group, the number of groups of each level, every input tied, no
 output loaded, each spare flop's clock, and the reach.
 
+Release 2.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 2.1 makes every group treat a null packet (PID 0x1FFF) as a miss that no counter
+counts (Froghopper-TSR interface, Null packets). It is the first fix made on the spares, in the
+metal layers of release 2.0's routed partition. The top's layout stays release 2.0's.
+
+The RTL patch changes the next state of two registers and adds none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 2.0
+     - release 2.1
+   * - ``u_table.hit_7`` (cycle 7)
+     - header and a way hits
+     - and the PID in ``u_table.data_6[84:72]`` is not 0x1FFF
+   * - ``u_manager.miss_event`` (cycle 8)
+     - header and no hit
+     - and the PID in ``u_table.data_7[84:72]`` is not 0x1FFF
+
+With ``hit_7`` low a null packet takes no slot and no cap count, and its entry is not written
+back, because all of that already follows the hit. Only the miss count needs a term of its own.
+No flop is needed, since ``data_7`` holds the PID one cycle after ``data_6``.
+
+In the netlist every register's D pin takes the next state and its ``QN`` pin gives the
+inverted state (``SDFHx1`` has no true output). Each change is then one 13-input AND of the
+inverted PID bits and a gate at the register's D pin:
+
+- six NOR2 on pairs of ``QN`` nets (AND of two bits), three NAND2 on pairs of those, two NOR2
+  joining them (AND of eight and of five bits, the fifth being bit 84's ``QN`` net), one NAND2
+  (not null), and an AO22 used as AND2 of the old D net and not null, whose output takes the
+  D pin;
+- ``AOI22x1`` and ``OAI22x1`` serve as NOR2 (each pair of inputs on one net) or NAND2 (one
+  input of each pair tied), and the AO22's unused pair stays tied low.
+
+That is 13 gates a register, 8 of them NOR-like and 4 NAND-like, while a group offers 4 and 4
+(two NOR2, two NAND2, the AOI22 and the OAI22) and one AO22. Each register's tree therefore
+takes parts of two groups. The ECO stage picks each gate's spare by kind, nearest to its
+inputs plus its register, in the order of the tree, the ``hit_7`` tree first. The nearest
+groups are ``spare_g36`` beside the ``data_6`` PID bits (x 5 to 8 um, y 70 to 76 um), ``spare_g26``
+and ``spare_g20`` beside the ``data_7`` bits (x 29 to 33 um, y 66 to 76 um), and ``spare_g02``
+beside ``miss_event`` (24.5, 49.7 um). ``hit_7`` sits at (28.4, 58.6 um), about 36 um from the
+``data_6`` bits, which the plan's reach of 30 um between a register and its nearest group does
+not promise for a fix whose source and destination lie apart.
+
+Timing and hold, from release 2.0's final partition at SS and FF (run 29's layout):
+
+- ``hit_7`` D has +250.9 ps of setup and +53.5 ps of hold, and ``miss_event`` D +389.9 and
+  +56.0 ps. The new path is five gates and up to about 60 um of wire, about 150 ps at SS. The
+  old path gains one AO22 and its wire, about 40 ps.
+- The new paths start at a register and pass five gates, so their hold exceeds 100 ps at FF.
+  Hold repair, if needed, may use spare buffers only.
+- The extra load on each ``QN`` net (one gate input, up to 10 um of wire) slows the existing
+  compare and ``data_7`` paths by a few ps.
+
+Scan and clock: no flop is taken, so no chain or clock pin changes, and the scan shift
+simulation runs unchanged on the ECO's netlist. Review case 44 (a spare flop taken into a chain)
+stays open. Equivalence: the sign-off compares the ECO's final netlist with the patched RTL
+resynthesized (``equiv``) and with the patched RTL (``rtl``). Both registers keep their names,
+so the proofs compare them point by point.
+
+Layout. The router moves neighbouring wires when it routes a change on a routed database, so
+the stage routes only the changed nets and holds every other wire as it is:
+
+1. the edits are made on release 2.0's final database (``6_final``), the taken spares lose
+   ``dont_touch``, and every net whose pins changed (new nets, the old D nets, the ``QN`` nets
+   and the tie nets of the taken groups) loses its wires;
+2. a scratch copy of that layout is written with every other net turned into a special net,
+   its wires kept as fixed shapes, so that the router treats them as obstacles;
+3. the router routes the changed nets alone in the scratch copy, globally and then in detail;
+4. their wiring is spliced into the edited layout, which becomes the ECO's filled database
+   (``6_1_fill``), and the flow's final stage, extraction, GDS and views follow as for release
+   2.0.
+
+No cell is added, removed, moved or resized, and fill and taps stay. Only the metal and via
+layers that the new wires use may differ from release 2.0's GDS. An own check compares the two
+partition GDS layer by layer, fails if any layer below M1 differs, and lists the metal and via
+masks that do.
+
 RTL freeze
 ----------
 
