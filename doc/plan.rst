@@ -646,19 +646,25 @@ inverted PID bits and a gate at the register's D pin:
 - six NOR2 on pairs of ``QN`` nets (AND of two bits), three NAND2 on pairs of those, two NOR2
   joining them (AND of eight and of five bits, the fifth being bit 84's ``QN`` net), one NAND2
   (not null), and an AO22 used as AND2 of the old D net and not null, whose output takes the
-  D pin;
-- ``AOI22x1`` and ``OAI22x1`` serve as NOR2 (each pair of inputs on one net) or NAND2 (one
-  input of each pair tied), and the AO22's unused pair stays tied low.
+  D pin.
+- The groups' tie cells are low, so the complex gates serve as two-input gates as follows.
+  ``AOI22x1`` = !(A1 A2 + B1 B2) is a NOR2 with A1 and A2 on one input and B1 and B2 on the
+  other, or a NAND2 on A1 and A2 with B1 and B2 left tied. ``OAI22x1`` = !((A1 + A2)(B1 + B2))
+  is a NOR2 with A1 and B1 on one input and A2 and B2 on the other, or a NAND2 on A1 and B1 with
+  A2 and B2 left tied. ``AO22x1`` is an AND2 on A1 and A2 with B1 and B2 left tied.
 
 That is 13 gates a register, 8 of them NOR-like and 4 NAND-like, while a group offers 4 and 4
-(two NOR2, two NAND2, the AOI22 and the OAI22) and one AO22. Each register's tree therefore
-takes parts of two groups. The ECO stage picks each gate's spare by kind, nearest to its
-inputs plus its register, in the order of the tree, the ``hit_7`` tree first. The nearest
-groups are ``spare_g36`` beside the ``data_6`` PID bits (x 5 to 8 um, y 70 to 76 um), ``spare_g26``
-and ``spare_g20`` beside the ``data_7`` bits (x 29 to 33 um, y 66 to 76 um), and ``spare_g02``
-beside ``miss_event`` (24.5, 49.7 um). ``hit_7`` sits at (28.4, 58.6 um), about 36 um from the
-``data_6`` bits, which the plan's reach of 30 um between a register and its nearest group does
-not promise for a fix whose source and destination lie apart.
+(two NOR2, two NAND2, the AOI22 and the OAI22, each complex gate counted once) and one AO22.
+Each register's tree therefore takes parts of two groups or more. The ECO stage picks each
+gate's spare by kind, in the order of the tree, the ``hit_7`` tree first: a gate on the PID
+registers goes to the free spare nearest to the pins of its two input nets, every later gate to
+the one nearest to its inputs plus its register, and a complex gate counts 2 um more than a
+plain one, so that plain gates go first. The nearest groups are ``spare_g36`` beside the
+``data_6`` PID bits (x 5 to 8 um, y 70 to 76 um), ``spare_g26`` and ``spare_g20`` beside the
+``data_7`` bits (x 29 to 33 um, y 66 to 76 um), and ``spare_g02`` beside ``miss_event`` (24.5,
+49.7 um). ``hit_7`` sits at (28.4, 58.6 um), about 36 um from the ``data_6`` bits, which the
+plan's reach of 30 um between a register and its nearest group does not promise for a fix
+whose source and destination lie apart.
 
 Timing and hold, from release 2.0's final partition at SS and FF (run 29's layout):
 
@@ -679,20 +685,30 @@ so the proofs compare them point by point.
 Layout. The router moves neighbouring wires when it routes a change on a routed database, so
 the stage routes only the changed nets and holds every other wire as it is:
 
-1. the edits are made on release 2.0's final database (``6_final``), the taken spares lose
-   ``dont_touch``, and every net whose pins changed (new nets, the old D nets, the ``QN`` nets
-   and the tie nets of the taken groups) loses its wires;
+1. the edits are made on release 2.0's final database (``6_final``), and the taken spares and
+   their tie nets lose ``dont_touch`` for it. Every net whose pins changed is to be routed
+   again: the new nets, the old D nets, the ``QN`` nets that gain a load and the tie nets of the
+   taken spares;
 2. a scratch copy of that layout is written with every other net turned into a special net,
    its wires kept as fixed shapes, so that the router treats them as obstacles;
-3. the router routes the changed nets alone in the scratch copy, globally and then in detail;
-4. their wiring is spliced into the edited layout, which becomes the ECO's filled database
-   (``6_1_fill``), and the flow's final stage, extraction, GDS and views follow as for release
-   2.0.
+3. the router routes the changed nets alone in the scratch copy, globally and then in detail,
+   starting from their old wires, which it mostly keeps. It stops when its count of violations
+   falls too slowly, so up to four rounds are run, each from the wiring of the one before, and
+   a held net that a violation names is routed again with the changed ones in the next round;
+4. the changed nets' wiring is spliced into the edited layout, which becomes the ECO's filled
+   database (``6_1_fill``) with ``dont_touch`` set again on the spares that were not taken and
+   their tie nets, and the flow's final stage, extraction, GDS and views follow as for release
+   2.0. The top's database is release 2.0's, and its GDS takes in the new partition.
 
 No cell is added, removed, moved or resized, and fill and taps stay. Only the metal and via
 layers that the new wires use may differ from release 2.0's GDS. An own check compares the two
-partition GDS layer by layer, fails if any layer below M1 differs, and lists the metal and via
-masks that do.
+partition GDS layer by layer, fails if any layer below M1 or above the partition's top routing
+layer differs, or if nothing differs at all, and lists the metal and via masks that do.
+
+At the top nothing is laid out again, but everything that reads the partition is run again
+with the ECO's views and netlist: the top's sign-off (gate-level bench, timing, DRC and LVS of
+the merged GDS), flat timing over all eight instances in both modes at SS and FF, and the own
+checks.
 
 RTL freeze
 ----------

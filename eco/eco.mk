@@ -42,3 +42,55 @@ $(ECO_SYNTH): export DONT_USE_CELLS = $(SYNTH_DONT_USE)
 $(ECO_SYNTH): export SYNTH_RESETS = $(service_group_RESETS)
 $(ECO_SYNTH): export SYNTH_BLACKBOXES =
 $(ECO_SYNTH): export SYNTH_EFFORT := $(SYNTH_EFFORT)
+
+# LAYOUT
+# The ECO's build folder starts as a copy of release 2.0's, stamps included, so that make takes
+# every stage up to the routed partition as done. The ECO stage writes the partition's filled
+# database there, and every later stage of the flow (final database, extraction, GDS, views,
+# the top's GDS, hand-off and own checks) then runs in that folder as it does for release 2.0,
+# with BUILD=$(ECO_BUILD). The top's database is taken as it is (make -o), so the top is not
+# laid out again.
+ECO_BUILD := $(ECO_DIR)/build
+ECO_LEVEL := $(ECO_BUILD)/service_group
+ECO_FILL := $(ECO_LEVEL)/6_1_fill.odb
+ECO_KEEP_TOP := -o $(ECO_BUILD)/froghopper_tsr/6_final.odb
+ECO_SCRIPTS := eco/service_group.tcl eco/route.tcl eco/assemble.tcl eco/hold_nets.py eco/splice.py eco/def_nets.py \
+    eco/release_nets.py
+
+# The router routes the changed nets among fixed neighbours. It stops when the count of
+# violations falls too slowly, so where it leaves some, the next round starts from its wiring,
+# with the neighbours that the violations name routed again too.
+ECO_ROUTE_ROUNDS := 1 2 3 4
+
+# The stage: the edits on release 2.0's final database, a scratch layout in which only the
+# changed nets are left to route, their routing in rounds, and the edited layout with their
+# wiring.
+$(ECO_FILL): $(call built,$(BUILD)/service_group/6_final.odb $(BUILD)/service_group/6_final.spef $(BUILD)/froghopper_tsr/6_final.odb) \
+    $(call content,$(ECO_SCRIPTS) flow/lib/common.tcl flow/lib/clocked.tcl flow/service_group/setup.tcl flow/service_group/config.tcl)
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)
+	cp -a $(BUILD)/service_group $(BUILD)/froghopper_tsr $(BUILD)/stamps $(ECO_BUILD)/
+	rm -f $(ECO_LEVEL)/logs/times.txt $(ECO_BUILD)/froghopper_tsr/logs/times.txt
+	$(call layout,eco/build/service_group,6_eco_edit,eco/service_group.tcl)
+	cp $(ECO_LEVEL)/6_eco_edited.def $(ECO_LEVEL)/6_eco_spliced.def
+	for round in $(ECO_ROUTE_ROUNDS); do \
+	    python3 eco/hold_nets.py --def $(ECO_LEVEL)/6_eco_spliced.def --changed $(ECO_LEVEL)/reports/eco_changed_nets.txt \
+	        --tech-lef $(TECH_LEF) --out $(ECO_LEVEL)/6_eco_scratch.def; \
+	    $(call layout,eco/build/service_group,6_eco_route_$$round,eco/route.tcl); \
+	    python3 eco/splice.py --def $(ECO_LEVEL)/6_eco_spliced.def --routed $(ECO_LEVEL)/6_eco_routed.def \
+	        --changed $(ECO_LEVEL)/reports/eco_changed_nets.txt --out $(ECO_LEVEL)/6_eco_spliced.def; \
+	    [ -s $(ECO_LEVEL)/reports/6_eco_route_drc.rpt ] || break; \
+	    [ $$round != $(lastword $(ECO_ROUTE_ROUNDS)) ] || { echo "eco: violations left after the last round"; exit 1; }; \
+	    python3 eco/release_nets.py --drc $(ECO_LEVEL)/reports/6_eco_route_drc.rpt \
+	        --changed $(ECO_LEVEL)/reports/eco_changed_nets.txt --reasons $(ECO_LEVEL)/reports/eco_nets.tsv || true; \
+	done
+	$(call layout,eco/build/service_group,6_eco_assemble,eco/assemble.tcl)
+
+$(ECO_FILL): export DESIGN_NAME = service_group
+$(ECO_FILL): export LEVEL_DIR = $(ECO_LEVEL)
+$(ECO_FILL): export SDC_FILE = constraints/service_group.sdc
+
+.PHONY: eco
+eco: $(ECO_FILL)
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 final-service_group views-service_group
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) final-froghopper_tsr
