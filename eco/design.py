@@ -11,6 +11,9 @@ args = parser.parse_args()
 
 COPIED = ("rtl/", "tb/", "model/", "tests/")
 
+# The sign-off takes twelve runs at most, so release 2.1's test runs after the table test.
+ADDED_RUNS = {"+test=table": "+test=table,null_packets"}
+
 
 def moved(path):
     if path.startswith(COPIED):
@@ -24,6 +27,12 @@ with open(args.design) as file:
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+
+runs = design["bench"]["plusargs"]
+for run, joined in ADDED_RUNS.items():
+    if run not in runs:
+        raise SystemExit(f"design: no run {run} to extend")
+    runs[runs.index(run)] = joined
 for name in ("inc", "data"):
     if name in design["bench"]:
         design["bench"][name] = [moved(path) for path in design["bench"][name]]
