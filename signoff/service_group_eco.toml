@@ -123,3 +123,54 @@ reason = "scan chains are stitched by location after global placement"
 
 
 # PLANTED FAULTS
+# Every fault is planted in what the patched copy is built from (rtl/, tb/ or the release patch),
+# and the copy is made again before the checks.
+[[fault]]
+patch = "tests/cases/pcr_offset_not_added.patch"
+build = "make eco-src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_high_byte_dropped.patch"
+build = "make eco-src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_no_core_reset.patch"
+build = "make eco-src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_axi_reset.patch"
+build = "make eco-src"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_read_zero.patch"
+build = "make eco-src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/pcr_offset_one_packet_late.patch"
+build = "make eco-src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/bench_offset_release_late.patch"
+build = "make eco-src"
+fails = "bench:run/test=pcr"
+
+[[fault]]
+patch = "tests/cases/null_compare_bit_12.patch"
+build = "make eco-src"
+fails = "bench:run/test=table,null_packets"
+
+[[fault]]
+patch = "tests/cases/null_counted_as_miss.patch"
+build = "make eco-src"
+fails = "bench:run/test=table,null_packets"
+
+[[fault]]
+patch = "tests/cases/null_updates_entry.patch"
+build = "make eco-src"
+fails = "bench:run/test=table,null_packets"
