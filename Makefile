@@ -602,7 +602,8 @@ test-hold-buffers:
 
 # SIGN-OFF
 # Rebuilds every level to GDS, signs off the partition before the top (the top's check
-# "levels" reads the partition's run), then runs the project's own checks on the results.
+# "levels" reads the partition's run), then runs the project's own checks on the results, and
+# then does the same for release 2.1's ECO (eco/eco.mk).
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
@@ -615,6 +616,7 @@ signoff:
 	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.

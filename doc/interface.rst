@@ -183,11 +183,10 @@ Service groups
 --------------
 
 Every packet that reaches the bus is seen by all eight groups. Each group decides, once for
-every packet, exactly one outcome: enqueued on a channel, or dropped as a miss, by the cap,
-as full, or as aborted. So for each group the sum of ``ENQUEUED[c]`` over its channels and
-its four drop counters grows by one for every packet counted in ``PORTn_PACKETS``, except
-for null packets (PID 0x1FFF), which no group counter counts (changed in release 2.1, see
-Null packets).
+every packet other than a null packet (PID 0x1FFF, see Null packets), exactly one outcome:
+enqueued on a channel, or dropped as a miss, by the cap, as full, or as aborted. So for each
+group the sum of ``ENQUEUED[c]`` over its channels and its four drop counters grows by one for
+every packet counted in ``PORTn_PACKETS`` that is not a null packet (changed in release 2.1).
 
 Lookup
 ~~~~~~
@@ -214,7 +213,8 @@ group treats it as a miss whatever its table holds, and an entry written with in
 
 The top counts null packets as before in ``PORTn_PACKETS`` and its other port counters, and
 they take the bus like any packet. PIDs that differ from 0x1FFF in any bit (0x1FFE or
-0x0FFF, say) are looked up as in release 2.0.
+0x0FFF, say) are looked up as in release 2.0. After ``rst_n`` the first null packet is taken,
+like any packet, at the first ingress ready after the table is cleared.
 
 Table entry (64 bits):
 

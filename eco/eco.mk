@@ -94,3 +94,50 @@ $(ECO_FILL): export SDC_FILE = constraints/service_group.sdc
 eco: $(ECO_FILL)
 	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 final-service_group views-service_group
 	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) final-froghopper_tsr
+
+# SIGN-OFF
+# The partition's ECO is signed off before the top's, whose check "levels" reads its run. Both
+# runs write where release 2.0's runs write in the ECO's build folder, so that the own checks
+# there (flat timing reads the extraction of both runs) find them.
+ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
+
+.PHONY: eco-signoff eco-own-checks eco-handoff
+eco-signoff:
+	status=0; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/service_group_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_SIGNOFF_OUT)/service_group || status=1; \
+	signoff run signoff/froghopper_tsr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_SIGNOFF_OUT)/froghopper_tsr || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# Every own check of release 2.0 on the chip with the ECO'd partition, with the patched RTL in
+# the simulations. The spare check of the partition takes the stage's list of taken spares, the
+# masks are compared with release 2.0's partition, and the top's layout must be release 2.0's
+# to the byte. The flat timing's files are named on the command line, because this make exports
+# release 2.0's to the one below.
+ECO_OWN_CHECKS := checks checks-top final-sim-checks clock-check flat-timing hold-buffers slvt-share
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 own-checks OWN_CHECKS='$(ECO_OWN_CHECKS)' \
+	    SIM_RTL_FILES='$(ECO_RTL_FILES)' \
+	    FLAT_TOP_NETLIST=$(ECO_BUILD)/froghopper_tsr/6_final.v \
+	    FLAT_PARTITION_NETLIST=$(ECO_LEVEL)/6_final.v \
+	    FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF_OUT)/froghopper_tsr/parasitics \
+	    FLAT_PARTITION_SPEF_DIR=$(ECO_SIGNOFF_OUT)/service_group/parasitics || status=1; \
+	$(call check_spares,froghopper_tsr,$(ECO_BUILD)/froghopper_tsr/6_final.def) || status=1; \
+	$(MAKE) check-spares-eco mask-diff || status=1; \
+	cmp $(BUILD)/froghopper_tsr/6_final.def $(ECO_BUILD)/froghopper_tsr/6_final.def \
+	    && echo "top layout: release 2.0's" || { echo "top layout differs from release 2.0's"; status=1; }; \
+	exit $$status
+
+# The hand-off views of release 2.1, written and read back in the ECO's build folder.
+eco-handoff: $(ECO_FILL)
+	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) handoff
+
+# The make that runs in the ECO's build folder hands off that folder's views alone.
+ifndef ECO_INSIDE
+handoff: eco-handoff
+endif

@@ -5,7 +5,8 @@ import sys
 
 PREFIX = "spare_"
 NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
-HEADER = ["name", "group", "kind", "cell", "x_um", "y_um", "orientation", "clock_net"]
+HEADER = ["name", "group", "kind", "cell", "x_um", "y_um", "orientation", "clock_net", "state", "output_net"]
+OUTPUTS = ("Y", "QN")
 
 
 class Unreadable(Exception):
@@ -44,9 +45,10 @@ def read_def(path):
             "y_um": int(place.group(3)) / scale,
             "orientation": place.group(4),
             "clock_net": "",
+            "output_net": "",
         }
 
-    # clock pin of each spare flop
+    # clock pin of each spare flop, and the net of a taken spare's output
     for entry in nets.group(2).split(";"):
         head = re.match(r"\s*-\s+(\S+)", entry)
         if not head:
@@ -54,6 +56,8 @@ def read_def(path):
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
             if pin == "CLK" and instance in spares:
                 spares[instance]["clock_net"] = unescape(head.group(1))
+            if pin in OUTPUTS and instance in spares:
+                spares[instance]["output_net"] = unescape(head.group(1))
     return design.group(1), spares
 
 
@@ -65,7 +69,8 @@ def rows_of(spares):
             raise Unreadable(f"spare {name} does not follow spare_gNN_KIND_I")
         spare = spares[name]
         rows.append([name, match.group(1), match.group(2), spare["cell"], f"{spare['x_um']:.3f}",
-                     f"{spare['y_um']:.3f}", spare["orientation"], spare["clock_net"] or "-"])
+                     f"{spare['y_um']:.3f}", spare["orientation"], spare["clock_net"] or "-",
+                     "taken" if spare["output_net"] else "free", spare["output_net"] or "-"])
     return rows
 
 
@@ -80,7 +85,8 @@ def write(arguments):
         for row in rows:
             target.write("\t".join(row) + "\n")
     groups = len({row[1] for row in rows})
-    print(f"wrote {arguments.out}: {len(rows)} spare cells in {groups} groups of {design}")
+    taken = sum(row[8] == "taken" for row in rows)
+    print(f"wrote {arguments.out}: {len(rows)} spare cells in {groups} groups of {design}, {taken} taken")
 
 
 def read_back(arguments):
