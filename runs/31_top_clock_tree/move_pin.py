@@ -1,4 +1,3 @@
-"""Moves one pin of a LEF macro to the rectangle of the same pin in another LEF."""
 import argparse
 import re
 import sys
