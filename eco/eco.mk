@@ -91,7 +91,7 @@ $(ECO_FILL): export LEVEL_DIR = $(ECO_LEVEL)
 $(ECO_FILL): export SDC_FILE = constraints/service_group.sdc
 
 .PHONY: eco
-eco: $(ECO_FILL)
+eco: $(ECO_FILL) $(ECO_SYNTH)
 	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 final-service_group views-service_group
 	$(MAKE) BUILD=$(ECO_BUILD) ECO_INSIDE=1 $(ECO_KEEP_TOP) final-froghopper_tsr
 
