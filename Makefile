@@ -343,6 +343,23 @@ check-spares:
 	$(call check_spares,froghopper_tsr,$(BUILD)/froghopper_tsr/6_final.def) || status=1; \
 	exit $$status
 
+# RELEASE 2.1 ECO
+# The spares of the ECO's partition against the list that its ECO stage wrote, with the
+# dont_touch marks dumped from its final database. It reads what exists, rebuilds nothing and
+# fails if an input is missing.
+ECO_LEVEL_DIR := $(BUILD)/eco/build/service_group
+SPARES_ECO_DIR := $(BUILD)/ownchecks/spares_eco
+
+.PHONY: check-spares-eco
+check-spares-eco: export FLAGS_DB = $(ECO_LEVEL_DIR)/6_final.odb
+check-spares-eco: export FLAGS_OUT = $(SPARES_ECO_DIR)/spare_flags.tsv
+check-spares-eco:
+	rm -f $(SPARES_ECO_DIR)/spare_flags.tsv $(SPARES_ECO_DIR)/report.txt
+	$(call layout,ownchecks/spares_eco,spare_flags,scripts/spare_flags.tcl)
+	$(call check_spares,service_group,$(ECO_LEVEL_DIR)/6_final.def) \
+	    --taken $(ECO_LEVEL_DIR)/reports/eco_spares.tsv --dont-touch $(SPARES_ECO_DIR)/spare_flags.tsv \
+	    | tee $(SPARES_ECO_DIR)/report.txt
+
 # Each check must fail on the bad inputs kept in tests/cases
 test-checks: $(BUILD)/service_group/3_place.odb
 	DESIGN_NAME=service_group LEVEL_DIR=$(BUILD)/service_group SDC_FILE=constraints/service_group.sdc \

@@ -25,6 +25,7 @@ TIE = re.compile(r"^TIE(LO|HI)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKBUF|CKINV|HB\d|ICG)")
 UNIT_LEAST = 50                 # registers, below which a unit has no group of its own
 UNIT_FLOOR = 2                  # groups of every other unit
+TAKEN_COLUMNS = ["name", "kind", "group", "used_as", "output_net"]
 
 
 class Unreadable(Exception):
@@ -156,6 +157,49 @@ def read_config(path):
     return counts[0], counts[1], clocks
 
 
+def read_taken(path):
+    """The spares that an ECO stage took: name, kind, group, use and output net."""
+    try:
+        with open(path) as source:
+            lines = source.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    if not lines or not lines[0].startswith("#"):
+        raise Unreadable(f"{path}: the first line is not a comment naming the generator")
+    if len(lines) < 2 or lines[1].split("\t") != TAKEN_COLUMNS:
+        raise Unreadable(f"{path}: the second line is not the columns {' '.join(TAKEN_COLUMNS)}")
+    taken = {}
+    for number, line in enumerate(lines[2:], 3):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(TAKEN_COLUMNS) or not fields[2].isdigit() or not all(fields):
+            raise Unreadable(f"{path}:{number}: not understood: {line[:80]}")
+        row = dict(zip(TAKEN_COLUMNS, fields))
+        if row["name"] in taken:
+            raise Unreadable(f"{path}:{number}: {row['name']} is listed twice")
+        taken[row["name"]] = row
+    return taken
+
+
+def read_flags(path):
+    """dont_touch of each spare and tie net, as scripts/spare_flags.tcl writes it."""
+    try:
+        with open(path) as source:
+            lines = source.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    if len(lines) < 2 or not lines[0].startswith("#") or lines[1].split("\t") != ["object", "name", "dont_touch"]:
+        raise Unreadable(f"{path}: not a dont_touch list of scripts/spare_flags.tcl")
+    flags = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[0] not in ("instance", "net") or fields[2] not in ("0", "1"):
+            raise Unreadable(f"{path}:{number}: not understood: {line[:80]}")
+        flags[(fields[0], fields[1])] = fields[2] == "1"
+    return flags
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Checks a layout's spare cell groups: the groups and their cells, inputs tied "
@@ -169,6 +213,10 @@ def main():
                         "and spare_unit_clocks")
     parser.add_argument("--reach", type=float, required=True, help="um, Manhattan, register to spare flop")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--taken", help="the spares that an ECO stage took (its eco_spares.tsv); every other "
+                        "spare must be as placed, and the report gives what is left")
+    parser.add_argument("--dont-touch", dest="flags", help="dont_touch of the spares and tie nets, "
+                        "from scripts/spare_flags.tcl")
     options = parser.parse_args()
 
     try:
@@ -176,6 +224,8 @@ def main():
         groups_wanted = by_registers + for_coverage
         masters = read_lef(options.lef)
         components, nets = read_def(options.layout)
+        listed = read_taken(options.taken) if options.taken else None
+        flags = read_flags(options.flags) if options.flags else None
     except Unreadable as error:
         print(f"CANNOT RUN spare check: {error}")
         return 2
@@ -292,9 +342,66 @@ def main():
     print("groups: " + ", ".join(f"{unit} {count}" for unit, count in shares.items() if count)
           + f", coverage {for_coverage}")
 
-    # CONNECTIONS
+    def loads_of(name, pin, net):
+        # A tie cell may drive spare inputs alone.
+        tie = TIE.match(components[name]["master"])
+        return [f"{inst}/{other}" if inst != "PIN" else f"port {other}"
+                for inst, other in pins_of[net]
+                if (inst, other) != (name, pin) and not (tie and inst.startswith("spare_"))]
+
+    # TAKEN SPARES
+    # With a list of taken spares, a spare counts as taken when an input other than a flop's
+    # clock leaves its group's tie nets or its output has a load. It must then be listed, and
+    # the rules of an untouched spare no longer hold for it.
     spares = sorted(name for name in components if name.startswith("spare_"))
+    taken = {}
+    if listed is not None:
+        for name in spares:
+            found = SPARE_NAME.match(name)
+            tie_net = re.compile(rf"^spare_g{found.group(1) if found else 'NN'}_low_\d+$")
+            reasons = []
+            for pin, way in sorted(masters[components[name]["master"]]["pins"].items()):
+                net = net_of.get((name, pin))
+                if net is None:
+                    continue
+                if way == "INPUT" and pin != "CLK" and not tie_net.match(net):
+                    reasons.append(f"{pin} on {net}")
+                elif way == "OUTPUT":
+                    loads = loads_of(name, pin, net)
+                    if loads:
+                        reasons.append(f"{pin} drives {len(loads)} loads on {net}")
+            if reasons:
+                taken[name] = reasons
+
+        for name, reasons in sorted(taken.items()):
+            if name not in listed:
+                fail(f"{name} is taken in the layout ({', '.join(reasons[:3])}) and not in the taken list")
+        for name, row in sorted(listed.items()):
+            found = SPARE_NAME.match(name)
+            if name not in components or not found:
+                fail(f"{name} is in the taken list and not a spare of the layout")
+                continue
+            if name not in taken:
+                fail(f"{name} is in the taken list, but its inputs are on its group's tie nets and no output is loaded")
+                continue
+            if row["kind"] != found.group(2) or int(row["group"]) != int(found.group(1)):
+                fail(f"{name} is listed as kind {row['kind']} of group {row['group']}")
+            outputs = [net_of.get((name, pin)) for pin, way in masters[components[name]["master"]]["pins"].items()
+                       if way == "OUTPUT"]
+            if row["output_net"] not in outputs:
+                fail(f"{name} is listed with output net {row['output_net']}, its output is on "
+                     f"{' '.join(net or 'no net' for net in outputs)}")
+            for pin, way in sorted(masters[components[name]["master"]]["pins"].items()):
+                net = net_of.get((name, pin))
+                if way == "INPUT" and net is None:
+                    fail(f"{name}/{pin} of a taken spare is on no net")
+                elif way == "INPUT" and pin == "CLK" and clock_of(net) is None:
+                    fail(f"{name}/CLK of a taken spare is on {net}, which no clock port drives")
+
+    # CONNECTIONS
     for name in spares:
+        if name in taken:
+            continue
         master = masters[components[name]["master"]]
         for pin, way in sorted(master["pins"].items()):
             net = net_of.get((name, pin))
@@ -311,29 +418,84 @@ def main():
                     source = "nothing" if found is None else f"{found[0]}/{found[1]}"
                     fail(f"{name}/{pin} is not tied: net {net or 'none'} is driven by {source}")
             elif way == "OUTPUT" and net is not None:
-                # A tie cell may drive spare inputs alone.
-                tie = TIE.match(components[name]["master"])
-                loads = [f"{inst}/{other}" if inst != "PIN" else f"port {other}"
-                         for inst, other in pins_of[net]
-                         if (inst, other) != (name, pin) and not (tie and inst.startswith("spare_"))]
+                loads = loads_of(name, pin, net)
                 if loads:
                     fail(f"{name}/{pin} drives {len(loads)} loads on {net}: {', '.join(loads[:3])}")
 
     # REACH
+    # After an ECO only the untaken flops count, and the reach that is left is reported, since
+    # the level's figure holds for the placement and a fix may well use it up.
     flops = [centre(name) for name in spares
-             if REGISTER.match(components[name]["master"]) and components[name]["at"]]
+             if REGISTER.match(components[name]["master"]) and components[name]["at"] and name not in taken]
     if not flops or not registers:
         fail(f"reach: {len(registers)} registers and {len(flops)} placed spare flops")
     else:
         reach = sorted((min(abs(x - fx) + abs(y - fy) for fx, fy in flops), name) for name, (x, y) in registers)
         farthest, name = reach[-1]
         percentile = reach[min(len(reach) - 1, int(0.99 * len(reach)))][0]
-        print(f"reach: {len(registers)} registers to {len(flops)} spare flops, 99th percentile "
-              f"{percentile:.1f} um, farthest {farthest:.1f} um ({name}), Manhattan")
+        print(f"reach: {len(registers)} registers to {len(flops)} {'untaken ' if listed is not None else ''}spare "
+              f"flops, 99th percentile {percentile:.1f} um, farthest {farthest:.1f} um ({name}), Manhattan")
         beyond = [entry for entry in reach if entry[0] > options.reach]
-        if beyond:
+        if beyond and listed is not None:
+            print(f"reach left: {len(beyond)} registers lie farther than {options.reach:g} um from an untaken spare flop")
+        elif beyond:
             fail(f"reach: {len(beyond)} registers lie farther than {options.reach:g} um from a spare flop, "
                  f"farthest {name} at {farthest:.1f} um")
+
+    # WHAT IS LEFT
+    if listed is not None:
+        free = {}
+        for name in spares:
+            found = SPARE_NAME.match(name)
+            if found and name not in taken:
+                free.setdefault(found.group(2), []).append(name)
+        print(f"taken: {len(taken)} spares of {len(spares)} in "
+              f"{len({name[:9] for name in taken})} of {len(groups)} groups")
+        print("free of each kind: " + ", ".join(f"{kind} {len(free.get(kind, []))} of {count * len(groups)}"
+                                               for kind, (cell, count) in GROUP.items()))
+        for group, kinds in sorted(groups.items()):
+            used = sorted(name for names in kinds.values() for name in names if name in taken)
+            if used:
+                left = ", ".join(f"{kind} {sum(1 for name in names if name not in taken)}"
+                                 for kind, names in sorted(kinds.items()))
+                print(f"group {group:02d}: took {' '.join(used)}; free {left}")
+        for kind in GROUP:
+            if kind in ("flop", "tie"):
+                continue
+            spots = [centre(name) for name in free.get(kind, []) if components[name]["at"]]
+            if not spots or not registers:
+                print(f"reach left, {kind}: no untaken {kind} spare")
+                continue
+            distance, name = max((min(abs(x - sx) + abs(y - sy) for sx, sy in spots), name)
+                                 for name, (x, y) in registers)
+            print(f"reach left, {kind}: farthest register {name} at {distance:.1f} um from an untaken {kind}")
+
+    # DONT_TOUCH
+    # Every untaken spare and the tie nets on its pins must keep the mark. A taken spare must
+    # have lost it, or repair would leave the fix's gates alone.
+    if flags is not None:
+        missing = [name for name in spares if ("instance", name) not in flags]
+        if missing:
+            print(f"CANNOT RUN spare check: {options.flags} has no dont_touch for {len(missing)} spares "
+                  f"of the layout, first {missing[0]}")
+            return 2
+        seen = set()
+        for name in spares:
+            if name in taken:
+                if flags[("instance", name)]:
+                    fail(f"{name} is taken and still dont_touch")
+                continue
+            if not flags[("instance", name)]:
+                fail(f"{name} is untaken and not dont_touch")
+            found = SPARE_NAME.match(name)
+            for pin in masters[components[name]["master"]]["pins"]:
+                net = net_of.get((name, pin))
+                if not net or net in seen or not found or not re.match(rf"spare_g{found.group(1)}_low_\d+$", net):
+                    continue
+                seen.add(net)
+                if not flags.get(("net", net), False):
+                    fail(f"tie net {net} of {name} is not dont_touch" if ("net", net) in flags
+                         else f"tie net {net} of {name} has no dont_touch in {options.flags}")
 
     on_clocks = ", ".join(f"{sum(1 for unit, clock in group_clock.values() if clock == name)} groups on {name}"
                           for name in sorted(clock_ports))
@@ -342,9 +504,14 @@ def main():
     if failures:
         print(f"spare check: {len(failures)} failures in {options.layout}")
         return 1
+    marked = ", untaken spares and their tie nets dont_touch" if flags is not None else ""
+    if listed is not None:
+        print(f"PASS spare check: {len(taken)} spares taken as listed, the other {len(spares) - len(taken)} with "
+              f"inputs tied, flop clocks on their units' clocks ({on_clocks}), no output loaded{marked}")
+        return 0
     print(f"PASS spare check: {len(groups)} groups of {sum(count for cell, count in GROUP.values())} cells, "
           f"inputs tied, flop clocks on their units' clocks ({on_clocks}), no output loaded, every register within "
-          f"{options.reach:g} um of a spare flop")
+          f"{options.reach:g} um of a spare flop{marked}")
     return 0
 
 

@@ -82,7 +82,7 @@ expect "SLVT share, missing netlist" 2 "$work/absent.log" \
 # SPARE CELLS
 # SPARE_CHECK runs the check on the layout named by SPARE_LAYOUT.
 spares() {
-    SPARE_LAYOUT=$1 bash -c "$SPARE_CHECK"
+    SPARE_LAYOUT=$1 bash -c "$SPARE_CHECK \"\$@\"" spares "${@:2}"
 }
 python3 tests/cases/spare_faults.py "$good" "$work/spares_bad.def" > "$work/spare_faults.log" 2>&1 || {
     echo "FAIL spare faults: the bad input could not be made"
@@ -95,6 +95,32 @@ while read -r text; do
     must_say "spare check, bad layout" "$work/spares_bad.log" "$text"
 done < <(sed -n 's/^# expect //p' tests/cases/spare_faults.py)
 expect "spare check, missing layout" 2 "$work/spares_missing.log" spares "$work/missing.def"
+
+# SPARE CELLS AFTER AN ECO
+# The fake ECO takes two spares. Each case reads its own list or dump where the generator
+# wrote one, and the good ones otherwise.
+eco_cases=tests/cases/spare_eco_faults.py
+FLAGS_DB=${good%.def}.odb FLAGS_OUT=$work/flags.tsv $PNR_EXE -exit scripts/spare_flags.tcl > "$work/flags.log" 2>&1 &&
+    python3 "$eco_cases" "$good" "$work/flags.tsv" "$work/eco" > "$work/spare_eco_faults.log" 2>&1 || {
+    echo "FAIL spare eco faults: the bad inputs could not be made"
+    tail -5 "$work/flags.log" "$work/spare_eco_faults.log"
+    exit 1
+}
+expect "spare check, dont_touch of the layout" 0 "$work/spares_flags.log" spares "$good" --dont-touch "$work/flags.tsv"
+for name in $(sed -n 's/^# expect \([a-z_]*\) .*/\1/p' "$eco_cases" | uniq); do
+    list=$work/eco/$name.tsv
+    [ -f "$list" ] || list=$work/eco/eco.tsv
+    dump=$work/eco/${name}_flags.tsv
+    [ -f "$dump" ] || dump=$work/eco/eco_flags.tsv
+    want=$(sed -n "s/^# expect $name \([0-9]\) .*/\1/p" "$eco_cases" | head -1)
+    expect "spare check after an ECO, $name" "$want" "$work/spares_eco_$name.log" \
+        spares "$work/eco/eco.def" --taken "$list" --dont-touch "$dump"
+    while read -r text; do
+        must_say "spare check after an ECO, $name" "$work/spares_eco_$name.log" "$text"
+    done < <(sed -n "s/^# expect $name [0-9] //p" "$eco_cases")
+done
+expect "spare check after an ECO, missing list" 2 "$work/spares_eco_missing.log" \
+    spares "$work/eco/eco.def" --taken "$work/eco/missing.tsv"
 
 echo "$passed passed, $failed failed"
 exit $((failed > 0))
