@@ -345,8 +345,8 @@ check-spares:
 
 # RELEASE 2.1 ECO
 # The spares of the ECO's partition against the list that its ECO stage wrote, with the
-# dont_touch marks dumped from its final database. It reads what exists, rebuilds nothing and
-# fails if an input is missing.
+# dont_touch marks dumped from its final database, and its GDS against release 2.0's layer by
+# layer. Both read what exists, rebuild nothing and fail if an input is missing.
 ECO_LEVEL_DIR := $(BUILD)/eco/build/service_group
 SPARES_ECO_DIR := $(BUILD)/ownchecks/spares_eco
 
@@ -359,6 +359,24 @@ check-spares-eco:
 	$(call check_spares,service_group,$(ECO_LEVEL_DIR)/6_final.def) \
 	    --taken $(ECO_LEVEL_DIR)/reports/eco_spares.tsv --dont-touch $(SPARES_ECO_DIR)/spare_flags.tsv \
 	    | tee $(SPARES_ECO_DIR)/report.txt
+
+# Only metal and via layers may differ. The kit's layer properties name the layers.
+MASK_BASE_GDS ?= $(BUILD)/service_group/6_final.gds
+MASK_ECO_GDS ?= $(ECO_LEVEL_DIR)/6_final.gds
+MASK_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+MASK_DIR := $(BUILD)/ownchecks/masks
+
+.PHONY: mask-diff test-mask-diff
+mask-diff:
+	rm -f $(MASK_DIR)/report.txt
+	mkdir -p $(MASK_DIR)
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --layers $(MASK_LAYERS) \
+	    --threads 2 --report $(MASK_DIR)/report.txt
+
+# The mask diff must pass the base against itself and a copy with an M2 wire added, and fail on
+# the copies that tests/cases/mask_faults.py writes from the base.
+test-mask-diff:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/test_mask_diff.sh $(MASK_BASE_GDS) $(MASK_LAYERS) $(MASK_DIR)/tests
 
 # Each check must fail on the bad inputs kept in tests/cases
 test-checks: $(BUILD)/service_group/3_place.odb

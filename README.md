@@ -102,6 +102,13 @@ which is the project's sign-off.
   latency (`final-sim-checks`), clock tree insertion, skew and the SRAMs' clock offset
   (`clock-check`), flat timing with the budget table (`flat-timing`, and `make budget-table`
   for the table), and the hold buffers of each level by class (`hold-buffers`).
+- Release 2.1's ECO of the partition has two own checks of its own, which read
+  `build/eco/build/service_group` and rebuild nothing. `make check-spares-eco` holds the spares
+  that the ECO took against the list its stage wrote and every other spare to release 2.0's
+  rules, dont_touch included, and reports the kinds and reach left. `make mask-diff` compares
+  the partition's GDS with release 2.0's (`MASK_BASE_GDS`, `MASK_ECO_GDS`), fails if a layer
+  below M1, a cell or a placed cell differs, and lists the metal and via masks that do.
+  `make test-mask-diff` shows it failing on bad copies of the base GDS.
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
   checks. Its misses are the next work. With `make handoff` it took 61 minutes from a clean clone in run 30.
 - `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
