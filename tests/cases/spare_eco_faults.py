@@ -12,12 +12,14 @@ import sys
 # expect eco 0 group 00: took spare_g00_inv_0 spare_g00_nor2_0; free
 # expect unlisted 1 FAIL spare_g00_inv_0 is taken in the layout (A on eco_fault_gate, Y drives 1 loads on eco_fault_out) and not in the taken list
 # expect not_taken 1 FAIL spare_g00_nand2_0 is in the taken list, but its inputs are on its group's tie nets
+# expect misnamed 1 FAIL spare_g00_nor2_0 is listed as kind nand2 of group 1
+# expect misnamed 1 FAIL spare_g00_inv_0 is listed with output net eco_fault_gate, its output is on eco_fault_out
 # expect lost 1 FAIL spare_g01_inv_0 is untaken and not dont_touch
 # expect lost 1 FAIL tie net spare_g01_low_0 of
 # expect kept 1 FAIL spare_g00_nor2_0 is taken and still dont_touch
 REGISTER = re.compile(r"^(SDF|DFF)")
 FIRST, SECOND = "spare_g00_nor2_0", "spare_g00_inv_0"
-HEADER = ("# taken spares, written by the release 2.1 ECO stage (eco/service_group.tcl)\n"
+HEADER = ("# taken spares of a fake ECO, written by tests/cases/spare_eco_faults.py\n"
           "name\tkind\tgroup\tused_as\toutput_net\n")
 TAKEN = [f"{FIRST}\tnor2\t0\tNOR2\teco_fault_gate", f"{SECOND}\tinv\t0\tINV\teco_fault_out"]
 
@@ -77,6 +79,7 @@ def main():
 
     write("eco.tsv", TAKEN)
     write("unlisted.tsv", TAKEN[:1])
+    write("misnamed.tsv", [f"{FIRST}\tnand2\t1\tNOR2\teco_fault_gate", f"{SECOND}\tinv\t0\tINV\teco_fault_gate"])
     write("not_taken.tsv", TAKEN + ["spare_g00_nand2_0\tnand2\t0\tNAND2\tspare_g00_nand2_0_out"])
 
     def dump(name, cleared, kept=()):
