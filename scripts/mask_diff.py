@@ -104,8 +104,11 @@ def main():
 
     # CELLS
     # Via cells hold only metal and via shapes, so a new via in the change may add a cell. Any
-    # other cell must be in both files with the same shapes and instances.
+    # other cell must be in both files with the same shapes and instances. The SRAM cells are
+    # empty here and count as placed cells, or a moved macro would pass unseen.
     def wiring_only(layout, cell):
+        if cell.bbox().empty():
+            return False
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             if is_wiring((info.layer, info.datatype)):
@@ -200,20 +203,22 @@ def main():
             base_labels = labels(base, base_layers)
             eco_labels = labels(eco, eco_layers)
             moved_labels = sum(((base_labels - eco_labels) + (eco_labels - base_labels)).values())
-        if gained or lost or moved_labels:
+        # A shape laid exactly over another leaves the XOR empty, so the shapes are counted too.
+        shapes = eco_region.count() - base_region.count()
+        if gained or lost or moved_labels or shapes:
             name, purpose = describe(key)
-            rows.append((key, name, purpose, gained, lost, moved_labels))
+            rows.append((key, name, purpose, gained, lost, moved_labels, shapes))
 
     # REPORT
     lines = [f"mask diff of {top}: base {options.base}, change {options.eco}",
-             f"{'layer':<8} {'name':<8} {'purpose':<14} {'mask':<5} {'added um2':>12} {'removed um2':>12} {'labels':>7}"]
+             f"{'layer':<8} {'name':<8} {'purpose':<14} {'mask':<5} {'added um2':>12} {'removed um2':>12} {'labels':>7} {'shapes':>7}"]
     masks = []
-    for key, name, purpose, gained, lost, moved_labels in rows:
+    for key, name, purpose, gained, lost, moved_labels, shapes in rows:
         mask = is_wiring(key) and purpose == "drawing"
         if mask:
             masks.append(name)
         lines.append(f"{key[0]}/{key[1]:<{7 - len(str(key[0]))}} {name:<8} {purpose:<14} {'yes' if mask else 'no':<5} "
-                     f"{gained:>12.4f} {lost:>12.4f} {moved_labels:>7}")
+                     f"{gained:>12.4f} {lost:>12.4f} {moved_labels:>7} {shapes:>+7}")
         if not is_wiring(key):
             fail(f"layer {key[0]}/{key[1]} ({name} {purpose}) differs, below M1 or not a metal or via")
     if not rows:

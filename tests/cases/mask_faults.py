@@ -9,8 +9,10 @@ import klayout.db as db
 # original must end with each exit code and print each line below:
 # expect same 0 no layer differs
 # expect gate_added 1 FAIL layer 7/0 (Gate drawing) differs
+# expect gate_doubled 1 FAIL layer 7/0 (Gate drawing) differs
 # expect cell_moved 1 instances of service_group are only in the base and 1 only in the change
 # expect cell_moved 1 FAIL layer 7/0 (Gate drawing) differs
+# expect macro_moved 1 FAIL 1 instances of service_group are only in the base and 1 only in the change: base fakeram
 # expect cell_edited 1 differs on 19/0 (M1)
 # expect m2_added 0 PASS mask diff: 1 masks differ (M2)
 # expect not_gds 2 CANNOT RUN mask diff
@@ -40,6 +42,22 @@ def main():
                                                  middle.y + at(layout, MICRON)))
     layout.write(os.path.join(options.folder, "gate_added.gds"))
 
+    # a placed cell's gate shape copied into the top, right over itself
+    layout, top = copy()
+    gates = layout.layer(7, 0)
+    doubled = None
+    for instance in top.each_inst():
+        cell = layout.cell(instance.cell_index)
+        shape = next(cell.shapes(gates).each(), None)
+        if shape is not None:
+            top.shapes(gates).insert(shape.polygon.transformed(instance.cplx_trans))
+            doubled = cell.name
+            break
+    if doubled is None:
+        print(f"mask faults: no placed cell with a gate shape in {options.good}")
+        return 2
+    layout.write(os.path.join(options.folder, "gate_doubled.gds"))
+
     # a placed cell one micron to the right
     layout, top = copy()
     moved = None
@@ -53,6 +71,19 @@ def main():
         print(f"mask faults: no logic cell placed in {options.good}")
         return 2
     layout.write(os.path.join(options.folder, "cell_moved.gds"))
+
+    # an SRAM one micron up, whose cell holds no shapes
+    layout, top = copy()
+    macro = None
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name.startswith("fakeram"):
+            macro = layout.cell(instance.cell_index).name
+            instance.transform(db.Trans(0, at(layout, MICRON)))
+            break
+    if macro is None:
+        print(f"mask faults: no SRAM placed in {options.good}")
+        return 2
+    layout.write(os.path.join(options.folder, "macro_moved.gds"))
 
     # an M1 shape in that cell's own layout
     layout, top = copy()
@@ -68,7 +99,7 @@ def main():
 
     with open(os.path.join(options.folder, "not_gds.gds"), "w") as target:
         target.write("not a stream file\n")
-    print(f"mask faults: gate shape, {moved} moved by {MICRON} nm, {moved} with an M1 shape, M2 wire, "
+    print(f"mask faults: gate shape, a gate of {doubled} doubled, {moved} moved by {MICRON} nm, {macro} moved, {moved} with an M1 shape, M2 wire, "
           f"and a file that is no GDS in {options.folder}")
     return 0
 

@@ -102,7 +102,7 @@ which is the project's sign-off.
   latency (`final-sim-checks`), clock tree insertion, skew and the SRAMs' clock offset
   (`clock-check`), flat timing with the budget table (`flat-timing`, and `make budget-table`
   for the table), and the hold buffers of each level by class (`hold-buffers`).
-- Release 2.1's ECO of the partition has two own checks of its own, which read
+- Two own checks read the partition of release 2.1's ECO in
   `build/eco/build/service_group` and rebuild nothing. `make check-spares-eco` holds the spares
   that the ECO took against the list its stage wrote and every other spare to release 2.0's
   rules, dont_touch included, and reports the kinds and reach left. `make mask-diff` compares
