@@ -360,7 +360,8 @@ check-spares-eco:
 	    --taken $(ECO_LEVEL_DIR)/reports/eco_spares.tsv --dont-touch $(SPARES_ECO_DIR)/spare_flags.tsv \
 	    | tee $(SPARES_ECO_DIR)/report.txt
 
-# Only metal and via layers may differ. The kit's layer properties name the layers.
+# Only metal and via layers up to the partition's top layer may differ, and some must. The kit's
+# layer properties name the layers.
 MASK_BASE_GDS ?= $(BUILD)/service_group/6_final.gds
 MASK_ECO_GDS ?= $(ECO_LEVEL_DIR)/6_final.gds
 MASK_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
@@ -371,7 +372,7 @@ mask-diff:
 	rm -f $(MASK_DIR)/report.txt
 	mkdir -p $(MASK_DIR)
 	$(PYTHON_EXE) scripts/mask_diff.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --layers $(MASK_LAYERS) \
-	    --threads 2 --report $(MASK_DIR)/report.txt
+	    --threads 2 --top-layer M6 --expect-change --report $(MASK_DIR)/report.txt
 
 # The mask diff must pass the base against itself and a copy with an M2 wire added, and fail on
 # the copies that tests/cases/mask_faults.py writes from the base.

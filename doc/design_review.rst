@@ -14,7 +14,11 @@ read against the requirements and the plan, with a fix worked in each unit, a sp
 into a gated domain, the ``aclk`` domain and a scan chain, the spares' effect on utilization,
 hold buffers, equivalence, the power grid and the clock tree, and the age of the count and
 offset cycle by cycle; that added cases 39 to 44, on a first placement with spares and the plan
-as it stood. Each row gives the
+as it stood. The change of release 2.1 (null packets) and its ECO plan were read before the ECO
+stage was written, with a null header followed through cycles 5 to 8 in every case of hit,
+miss, abort and table command, the netlist's register polarity, the spares in reach, the new
+paths' timing and hold, scan, equivalence and the routing of the changed nets; that added
+cases 45 to 49. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -383,4 +387,49 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
      - low
      - The plan gives the whole re-link, the polarity, the 300-flop and one-clock rules and a
        hold check of the two new links.
-     - none run: no trial fix has been made on the spares
+     - none run: release 2.1's fix takes no spare flop, so no chain was re-linked and the case
+       stays open
+   * - 45
+     - The plan said ``AOI22x1`` and ``OAI22x1`` serve as NOR2 with each pair of inputs on one
+       net, or NAND2 with one input of each pair tied. Wired so, an ``OAI22x1`` is a NAND2: a
+       PID of 0x1FFE then passes as null and a 0x1FFE stream that hits is dropped; an ``AOI22x1``
+       with one input of each pair low is stuck at 1, so every null is enqueued as in 2.0.
+     - high
+     - The plan gives each cell's function and wiring (an ``OAI22x1`` is a NOR2 with A1 and B1
+       on one input and A2 and B2 on the other), and the ECO stage wires them so. The proposal
+       to build the ``hit_7`` tree from the true PID bits on the ``data_7`` D nets was routed
+       and left 52 violations at the crowded pins of ``spare_g26`` (run 32), so the tree keeps
+       the ``QN`` nets.
+     - sign-off ``equiv`` and ``rtl`` of the ECO's netlist (runs 32 and 33)
+   * - 46
+     - The bench never sent a null packet (its streams map PID 0x1FFF elsewhere), and its end
+       check required the decisions of each group to sum to ``PORTn_PACKETS``, which a correct
+       release 2.1 fails at the first null. Mutants that drop either null term survived.
+     - high
+     - The patched bench leaves null packets out of the sum and adds the ``null_packets`` test.
+       Three planted faults stand for the null logic, because no drawn mutant falls in it.
+     - ``+test=table,null_packets`` and the ten planted faults of the ECO configuration
+   * - 47
+     - Stripping the wires of every net that only gains a load re-routes the ``QN`` nets of the
+       ``data_6`` and ``data_7`` PID registers, several of which carry scan links with +14.7 to
+       +15.6 ps of shift hold at FF; a longer detour cuts that margin.
+     - medium
+     - The changed nets keep their wires, which the router takes as its start and mostly keeps.
+       Shift-mode hold at FF is timed by the ECO's sign-off.
+     - sign-off timing of the ECO in both modes at FF (run 33)
+   * - 48
+     - The mask comparison failed only below M1: a new wire on M7 or above, which the top's
+       unchanged layout was routed against, or no change at all, would pass.
+     - medium
+     - The comparison also fails on any difference above the partition's top routing layer,
+       and when nothing differs. The ECO's abstract is checked against release 2.0's pins by
+       the sign-off's frozen ``pins`` and ``pin_order``.
+     - ``make mask-diff`` and its bad cases, run 33
+   * - 49
+     - The plan kept release 2.0's top layout and named no rerun at the top, so flat timing, the
+       budget table and the top's gate-level bench would still show release 2.0's partition.
+     - low
+     - The top's ECO sign-off (bench on netlists with the ECO'd groups, timing, DRC and LVS of
+       the merged GDS) and flat timing over all eight ECO'd instances in both modes at SS and FF
+       run in ``make eco-signoff``.
+     - run 33

@@ -710,6 +710,31 @@ with the ECO's views and netlist: the top's sign-off (gate-level bench, timing, 
 the merged GDS), flat timing over all eight instances in both modes at SS and FF, and the own
 checks.
 
+What the first fix took
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's fix took 26 spares from five groups (run 32): 16 gates used as NOR2, 8 as NAND2
+and 2 AO22 as AND2, with no flop, buffer, inverter or XOR2. Groups 19, 20, 26 and 36 gave all
+four of their NOR-capable cells and both NAND2, group 02 its AO22. The plan had sized a group for
+a control fix of one flop and a few gates, and expected a wide change to need several groups of
+one unit. This change is a wide compare twice over, and what bound it were two things the plan
+did not weigh:
+
+- Kind, not count. The registers give only their inverted output, so an AND of 13 bits is a
+  NOR tree, and each 13-bit compare needs 8 NOR-like gates where a group has 4. A group had
+  cells to spare of every other kind.
+- Routing among fixed wires, not reach. Every register was within 30 um of a group, but the
+  fix joins two registers 36 um apart, and the router could not reach all the pins of a group
+  beside the crowded ``data_7`` registers once 7 of its cells were taken (run 32, try 4). The
+  fix routed only when its first gates sat beside the registers that feed them.
+
+For the next base we would keep the share (2.6% and 3.0%; the fix used 5 of 37 groups) and the
+reach, and change the group: two ``NOR4xp75`` and a ``NAND4xp75`` in place of the ``BUFx2``,
+one ``INVx2`` and one ``NAND2x1``, so that a 13-bit compare on inverted outputs (three NOR4, an
+inverter, a NAND4 and the gate at the register) fits in two groups, and one free site between
+the cells of a group, so that all its pins can be reached beside fixed wires. None of this has
+been laid out or tried.
+
 RTL freeze
 ----------
 

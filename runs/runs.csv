@@ -105,3 +105,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 30_release_2_0 service_group,service_group,sign-off,30.1,0.0,9.0,,0,4005.9
 30_release_2_0 froghopper_tsr,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
 30_release_2_0 flat,froghopper_tsr flat,final,27.5,0.0,9.1,,,
+31_top_clock_tree r29,froghopper_tsr,final,89.5,0.0,10.3,,,
+31_top_clock_tree skew60,froghopper_tsr,final,115.4,0.0,10.0,,,
+31_top_clock_tree rel12 r29 pin,froghopper_tsr,final,5.7,0.0,9.9,,,

@@ -18,19 +18,19 @@ froghopper_tsr,wire_length_um,305013
 froghopper_tsr_eco,bench_cycles,18101
 froghopper_tsr_eco,bench_cycles_per_packet,12
 froghopper_tsr_eco,bench_header_to_word0_cycles,26
-froghopper_tsr_eco,cell_area_um2,1818.37
+froghopper_tsr_eco,cell_area_um2,1919.11
 froghopper_tsr_eco,core_area_um2,189744
 froghopper_tsr_eco,die_area_um2,192269
 froghopper_tsr_eco,excepted_endpoints,1186
 froghopper_tsr_eco,exceptions,9
-froghopper_tsr_eco,hold_slack_ns,0.010565
+froghopper_tsr_eco,hold_slack_ns,0.010136
 froghopper_tsr_eco,max_delays_ns,10.9766
 froghopper_tsr_eco,period_ns,0.976562
 froghopper_tsr_eco,power_mw,341.565
-froghopper_tsr_eco,setup_slack_ns,0.045155
+froghopper_tsr_eco,setup_slack_ns,0.094279
 froghopper_tsr_eco,synth_cells,7249
 froghopper_tsr_eco,timed_endpoints,16386
-froghopper_tsr_eco,wire_length_um,354837
+froghopper_tsr_eco,wire_length_um,305013
 service_group,bench_cycles,18101
 service_group,bench_cycles_per_packet,12
 service_group,bench_header_to_word0_cycles,26

@@ -70,7 +70,15 @@ def main():
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
     parser.add_argument("--report")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--top-layer", help="highest metal that the cell routes on, such as M6")
+    parser.add_argument("--expect-change", action="store_true", help="fail when no mask differs")
     options = parser.parse_args()
+    top_metal = None
+    if options.top_layer:
+        if not re.match(r"^M[1-9]$", options.top_layer):
+            print(f"CANNOT RUN mask diff: top layer {options.top_layer} is no metal M1 to M9")
+            return 2
+        top_metal = int(options.top_layer[1:])
 
     try:
         names = read_layer_names(options.layers)
@@ -214,17 +222,22 @@ def main():
              f"{'layer':<8} {'name':<8} {'purpose':<14} {'mask':<5} {'added um2':>12} {'removed um2':>12} {'labels':>7} {'shapes':>7}"]
     masks = []
     for key, name, purpose, gained, lost, moved_labels, shapes in rows:
-        mask = is_wiring(key) and purpose == "drawing"
+        # A mask is the drawn layer's geometry, so shapes that only overlap it again change none.
+        mask = is_wiring(key) and purpose == "drawing" and bool(gained or lost)
         if mask:
             masks.append(name)
         lines.append(f"{key[0]}/{key[1]:<{7 - len(str(key[0]))}} {name:<8} {purpose:<14} {'yes' if mask else 'no':<5} "
                      f"{gained:>12.4f} {lost:>12.4f} {moved_labels:>7} {shapes:>+7}")
         if not is_wiring(key):
             fail(f"layer {key[0]}/{key[1]} ({name} {purpose}) differs, below M1 or not a metal or via")
+        elif top_metal is not None and int(name[1:]) >= top_metal + (name[0] == "M"):
+            fail(f"layer {key[0]}/{key[1]} ({name} {purpose}) differs, above the cell's top layer {options.top_layer}")
     if not rows:
         lines.append("no layer differs")
     if added_cells:
         lines.append("wiring cells in one file only: " + ", ".join(added_cells))
+    if options.expect_change and not masks:
+        fail("no mask differs, where a change was expected")
     lines += [f"FAIL {line}" for line in failures]
     if failures:
         lines.append(f"mask diff: {len(failures)} failures")

@@ -21,14 +21,16 @@ passed=0
 }
 
 # EACH CASE
-# The case "same" compares the base with itself.
+# The cases "same" and "same_expected" compare the base with itself. Every case runs with the
+# partition's top layer, and a case may add options.
 for name in $(sed -n 's/^# expect \([a-z0-9_]*\) .*/\1/p' "$cases" | uniq); do
     eco=$work/$name.gds
-    [ "$name" = same ] && eco=$base
+    [ "$name" = same ] || [ "$name" = same_expected ] && eco=$base
     want=$(sed -n "s/^# expect $name \([0-9]\) .*/\1/p" "$cases" | head -1)
     log=$work/$name.log
+    extra=$(sed -n "s/^# options $name //p" "$cases")
     "$python" scripts/mask_diff.py --base "$base" --eco "$eco" --layers "$layers" --threads 2 \
-        --report "$work/$name.txt" > "$log" 2>&1
+        --top-layer M6 $extra --report "$work/$name.txt" > "$log" 2>&1
     got=$?
     if [ "$got" -ne "$want" ]; then
         echo "FAIL mask diff, $name: exit $got, expected $want"

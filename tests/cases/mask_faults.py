@@ -15,6 +15,9 @@ import klayout.db as db
 # expect macro_moved 1 FAIL 1 instances of service_group are only in the base and 1 only in the change: base fakeram
 # expect cell_edited 1 differs on 19/0 (M1)
 # expect m2_added 0 PASS mask diff: 1 masks differ (M2)
+# expect m7_added 1 FAIL layer 70/0 (M7 drawing) differs, above the cell's top layer M6
+# expect same_expected 1 FAIL no mask differs, where a change was expected
+# options same_expected --expect-change
 # expect not_gds 2 CANNOT RUN mask diff
 MICRON = 1000               # shift of the moved instance and size of the added shapes, nm
 
@@ -97,9 +100,15 @@ def main():
                                                   middle.y + at(layout, 18)))
     layout.write(os.path.join(options.folder, "m2_added.gds"))
 
+    # an M7 wire in the top, above the partition's routing
+    layout, top = copy()
+    top.shapes(layout.layer(70, 0)).insert(db.Box(middle.x, middle.y, middle.x + at(layout, MICRON),
+                                                  middle.y + at(layout, 32)))
+    layout.write(os.path.join(options.folder, "m7_added.gds"))
+
     with open(os.path.join(options.folder, "not_gds.gds"), "w") as target:
         target.write("not a stream file\n")
-    print(f"mask faults: gate shape, a gate of {doubled} doubled, {moved} moved by {MICRON} nm, {macro} moved, {moved} with an M1 shape, M2 wire, "
+    print(f"mask faults: gate shape, a gate of {doubled} doubled, {moved} moved by {MICRON} nm, {macro} moved, {moved} with an M1 shape, M2 wire, M7 wire, "
           f"and a file that is no GDS in {options.folder}")
     return 0
 
