@@ -688,3 +688,31 @@ as follows:
   layers frozen and lists the spares that it takes by name, as the ECO stage writes them.
 - A fix inside a group changes all eight instances, since the partition is one layout.
 
+Null packets (release 2.1)
+--------------------------
+
+Release 2.1 changes what software sees and nothing else: a null packet (PID 0x1FFF) is a miss in
+every group whatever the table holds, takes no slot, leaves its entry as it was and is counted in
+no group counter, ``DROP_MISS`` included (Froghopper-TSR interface, section Null packets). The
+top still counts nulls in ``PORTn_PACKETS``, so software that checks a group's decisions against
+the port counters must leave them out. At the ports nothing changes: pins, their order and
+shapes, the outline, the port budgets, the bus, the header latency and the clock tree are
+release 2.0's, and the top's layout is release 2.0's to the byte, so the chip needs no change
+beyond taking the new views.
+
+The change is a metal-only ECO on release 2.0's partition, made from 26 of its spare cells, and
+every instance of the partition carries it. Its views differ from release 2.0's as follows:
+
+- GDS: the drawn geometry of 10 metal and via masks (M2 to M6, V1 to V5); no layer below M1,
+  no cell and no placement (``make mask-diff``, run 33). The top's merged GDS takes in the new
+  partition, and its own shapes are release 2.0's.
+- Netlist and SPEF: 26 spares are now logic, 67 nets are rerouted; the hand-off's spare list
+  marks each spare free or taken, with its output net, so the next fix starts from it. The
+  taken spares are no longer ``dont_touch``, the others still are.
+- Abstract: the same pins and outline (the sign-off's ``frozen`` check, ``pins`` and
+  ``pin_order``).
+- Timing views: written again from the ECO's layout. The partition's sign-off reads +30.1 ps of
+  setup at SS and +9.1 ps of hold at FF, and the top's +94.3 and +10.3 ps, as in release 2.0;
+  flat timing reads +27.5 ps and +7.4 ps, the hold on a top path whose budget reference moved
+  (Froghopper-TSR release notes, Release 2.1).
+

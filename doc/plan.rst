@@ -703,7 +703,14 @@ the stage routes only the changed nets and holds every other wire as it is:
 No cell is added, removed, moved or resized, and fill and taps stay. Only the metal and via
 layers that the new wires use may differ from release 2.0's GDS. An own check compares the two
 partition GDS layer by layer, fails if any layer below M1 or above the partition's top routing
-layer differs, or if nothing differs at all, and lists the metal and via masks that do.
+layer differs, or if nothing differs at all, and lists the metal and via masks that do
+(``make mask-diff``, whose layer names come from the kit's layer properties). It also fails on a
+changed cell and on a moved cell or SRAM, and counts a metal or via layer as a mask only where
+its drawn geometry differs. ``make check-spares-eco`` holds the spares taken in the layout
+against the stage's list (name, kind, group, use and output net, in a file that names its
+generator), every other spare to release 2.0's rules with its ``dont_touch`` read from the final
+database, and reports the free kinds and the reach left. Both are seen to fail on the bad inputs
+of ``make test-mask-diff`` and ``make test-checks``.
 
 At the top nothing is laid out again, but everything that reads the partition is run again
 with the ECO's views and netlist: the top's sign-off (gate-level bench, timing, DRC and LVS of
@@ -715,7 +722,11 @@ What the first fix took
 
 Release 2.1's fix took 26 spares from five groups (run 32): 16 gates used as NOR2, 8 as NAND2
 and 2 AO22 as AND2, with no flop, buffer, inverter or XOR2. Groups 19, 20, 26 and 36 gave all
-four of their NOR-capable cells and both NAND2, group 02 its AO22. The plan had sized a group for
+four of their NOR-capable cells and both NAND2, groups 26 and 02 their AO22. The registers at the
+west edge (the bus register and the table's ``data_6``) now lie up to 36.3 um from a free NOR2,
+NAND2, AOI22 or OAI22, beyond the reach, while every register keeps a free spare flop within
+23.9 um and a free inverter, buffer, XOR2 and AO22 within 26.5 um (``make check-spares-eco``,
+run 33). The plan had sized a group for
 a control fix of one flop and a few gates, and expected a wide change to need several groups of
 one unit. This change is a wide compare twice over, and what bound it were two things the plan
 did not weigh:

@@ -141,3 +141,14 @@ eco-handoff: $(ECO_FILL)
 ifndef ECO_INSIDE
 handoff: eco-handoff
 endif
+
+# PICTURE
+# Release 2.1's partition with the spares that the ECO took in red, drawn by
+# scripts/layout_image.py, which is its generator.
+.PHONY: images-eco
+images-eco: doc/images/service_group_eco.png
+
+doc/images/service_group_eco.png: $(call content,scripts/layout_image.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --def $(ECO_LEVEL)/6_final.def $(IMAGE_LEFS) \
+	    --mark-list $(ECO_LEVEL)/reports/eco_spares.tsv $@

@@ -66,8 +66,9 @@ started over and the released nets brought their own conflicts. Starting each ro
 last one's wiring (try 8) let the router finish what it had nearly done.
 
 The stage as committed (try 9) takes 26 spares from groups 02, 19, 20, 26 and 36: 16 used as
-NOR2, 8 as NAND2 (complex gates counted by their use) and 2 AO22 as AND2. Groups 19, 20, 26 and 36
-give 6 gates each (4 NOR2 and 2 NAND2, all their NOR-capable cells), group 02 its AO22. It reroutes 67 nets: 26 new, 26 PID
+NOR2, 8 as NAND2 (complex gates counted by their use) and 2 AO22 as AND2. Groups 19, 20 and 36
+give 6 gates each and group 26 seven (4 as NOR2 and 2 NAND2 each, all their NOR-capable cells,
+and group 26's AO22), group 02 its AO22. It reroutes 67 nets: 26 new, 26 PID
 ``QN`` nets that gain a load, the 2 old D nets, 9 tie nets of taken spares and 4 held neighbours
 released after round 1 (``net484``, ``_00799_``, ``net1475``) and round 2 (``_02378_``). Its
 lists are ``reports/eco_spares.tsv`` and ``reports/eco_nets.tsv`` of the ECO's partition.
