@@ -1,6 +1,167 @@
 Froghopper-TSR release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 treats a null packet (PID 0x1FFF) as a miss in every group that no group counter
+counts, whatever the table holds (Froghopper-TSR interface, section Null packets). It is a
+metal-only ECO on release 2.0's routed partition, made with spare cells alone: no cell is added,
+removed, moved or resized, fill and taps are release 2.0's, and only wires and vias change. The
+top's layout is release 2.0's to the byte. Nothing changes at the ports: pins, budgets, the
+bus, latency and the top's port counters are release 2.0's.
+
+Release 2.1 is signed off by one ``make signoff`` from a clean clone of commit 5d0432e (run 34),
+which built release 2.0 and then the ECO, with the locked limits compared: SIGNOFF PASS on all
+four configurations (``service_group`` and ``froghopper_tsr`` of release 2.0, and
+``service_group_eco`` and ``froghopper_tsr_eco``), and every own check passing at both releases,
+flat timing at SS and FF in both modes over the eight ECO'd groups, the spare check of the ECO,
+the mask comparison and the top's layout against release 2.0's included. ``make handoff`` then
+wrote and read back both releases' views. The layouts are the same bytes as those of runs 29 and
+33. CI passed 9 of 9 steps in 869 s on commit 5d0432e. The release commit adds the records, the
+documents, the ECO's picture and its drawing option to 5d0432e; it carries the tag ``v2.1``.
+
+What changed since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL and model, as a patch on release 2.0's (``eco/release_2_1.patch``), applied by make to a
+  copy: ``u_table.hit_7`` is low for a header whose PID is 0x1FFF, so the packet takes no slot,
+  no cap count and no write-back, and ``u_manager.miss_event`` leaves it out of ``DROP_MISS``.
+  No register is added. Release 2.0's RTL and scripts on main are unchanged, so make still
+  builds release 2.0 first.
+- Bench, as a second patch (``eco/release_2_1_bench.patch``): the ``null_packets`` test, run
+  after ``table``, with nulls on both ports in mid-traffic, 0x1FFF entries that must never hit,
+  PIDs 0x1FFE and 0x0FFF as normal streams, multicast, aborted nulls, nulls at the first ready
+  after ``rst_n`` and table commands on the 0x1FFF entry during a null's lookup; the decision
+  sums leave nulls out. Three planted faults stand for the null logic (the compare missing PID
+  bit 12, nulls still counted in ``DROP_MISS``, a null still updating its entry), beside release
+  2.0's seven, all sign-off faults of ``signoff/service_group_eco.toml``.
+- ECO stage (``eco/``): each register's new term is a 13-input AND of the PID registers'
+  inverted outputs and an AO22 at its D pin, 26 spares from groups 02, 19, 20, 26 and 36. The
+  changed nets are routed alone, every other wire held as fixed shapes, in rounds (run 32):
+  67 nets rerouted. The stage writes the taken spares and the rerouted nets, with their
+  generator named (Froghopper-TSR plan, section Release 2.1 ECO).
+- Masks: the partition's GDS differs from release 2.0's on the drawn geometry of M2 to M6 and V1
+  to V5, **10 metal and via masks**, and on no layer below M1 (``make mask-diff``, run 33). M1
+  gains 35 shapes that lie over existing ones, so its mask is unchanged. The top's own masks do
+  not change.
+- Sign-off configurations ``signoff/service_group_eco.toml`` (``[frozen]`` from release 2.0's
+  final partition with ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+  ``clock_tree``, and goals of no cell added, removed, moved or resized) and
+  ``signoff/froghopper_tsr_eco.toml`` (release 2.0's top with the ECO'd groups).
+- Own checks: ``make check-spares-eco`` holds the taken spares against the stage's list and
+  every other spare to release 2.0's rules with its ``dont_touch``; ``make mask-diff``; the
+  hand-off's spare lists mark each spare free or taken with its output net.
+- The top's later clock tree of release 2.0 was traced on scratch trees (run 31): the tree
+  builder's 30 ps skew limit, already below what it keeps back for routing, made it build a
+  deeper tree once the partition's ``clk`` pin had moved 64.4 um south in release 2.0's
+  abstract, and release 2.0's placement of the top does the same on its own. A limit of 60 ps
+  is planned for the next full layout (19 ps earlier, 129 fewer hold buffers on release 2.0's
+  placement), to be built both ways before it is kept. Release 2.1 keeps release 2.0's top.
+- CI runs the patched bench (``make eco-src`` and the ECO configuration's bench).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, 2.0 (run 29)
+     - partition, 2.1 (run 33)
+     - top, 2.0 (run 29)
+     - top, 2.1 (run 33)
+   * - sign-off
+     - PASS
+     - PASS, 31 checks (``service_group_eco``, runs 33 and 34)
+     - PASS
+     - PASS, 31 checks (``froghopper_tsr_eco``, run 34)
+   * - setup at SS / hold at FF
+     - +30.1 / +9.0 ps
+     - +30.1 / +9.1 ps
+     - +94.3 / +10.3 ps
+     - +94.3 / +10.3 ps (+10.1 at TT)
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0; 67 nets rerouted
+     -
+     - none (release 2.0's layout)
+   * - spares taken
+     -
+     - 26 of 592, in 5 of 37 groups
+     -
+     - none
+   * - hold buffers
+     - 475
+     - 475
+     - 1,891
+     - 1,891
+   * - SLVT share, final netlist
+     - 7.9%
+     - 7.9%
+     - 2.4%
+     - 2.4%
+   * - power (assumed macro power)
+     - 41.9 mW
+     - 41.9 mW
+     - 342.6 mW
+     - 342.7 mW
+   * - static drop, worse rail
+     - 0.32%
+     - 0.32%
+     - 2.38%
+     - 2.38%
+   * - mutants caught, all / control
+     - 30 / 20
+     - 30 / 20
+     - 30 / 20
+     - 30 / 20
+   * - planted faults caught
+     - 7 of 7
+     - 10 of 10
+     -
+     -
+
+Flat timing over all eight ECO'd instances passed in both modes at SS and FF (run 33): setup
++27.5 ps at SS as in release 2.0, hold +12.9 ps at SS and +7.4 ps at FF against release 2.0's
++9.1 ps. The worst hold at FF is a path of the top that the ECO does not touch, from
+``u_ingress_0.beat_data[19]`` to the top's ``scan_out[167]``. In flat timing the top's output
+budgets count from the register that the sign-off's constraint helper finds nearest the chip's
+mean clock arrival. With the ECO'd groups' extraction that register is ``u_group_1``'s
+``u_ring.enqueued[142]`` (361.5 ps at FF), where release 2.0's flat run took ``u_group_3``'s
+``u_pacer.tokens[289]`` (361.9 ps), and the two share different lengths of clock path with the
+top's registers, so every output budget of the top moves. Release 2.0's worst flat hold, inside
+``u_group_7`` (bus register to ``u_table.data_6[25]``, +9.1 ps), is not the worst now, and the
+top's own sign-off reads +10.3 ps at FF as in release 2.0. Partition coverage is 100% of lines and branches, the
+gate-level runs pass on the ECO's netlist from every start, and the scan shift simulation, the
+four-state reset simulation and the header latency (8 cycles in every group) pass with it.
+
+Targets of this release:
+
+- Partition setup at SS +30.1 ps (at least +25) and hold at FF +9.1 ps (at least +8.7): met.
+- Flat setup +27.5 ps (at least release 2.0's +27.5): met. Flat hold at FF +7.4 ps against
+  release 2.0's +9.1: missed by 1.7 ps, on the path named above, which the ECO does not touch.
+- SIGNOFF PASS on all four configurations and every own check: met (run 34).
+- CI within 20 minutes from a clean clone with an empty HOME, the patched bench in it: 869 s.
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No drawn mutant falls in the null logic, in the sign-off's draw or in two more draws tried
+  (``--seed 2`` and ``3``, which also left nine survivors in release 2.0's logic, within the bars
+  and not yet answered by tests); the three planted faults stand for it.
+- The bench sees a table command's wait only through its result, the first null after
+  ``rst_n`` is taken at the first ready after the table clear, and the 80 packets held at the end
+  of ``null_packets`` are not drained.
+- No spare flop was taken, so design review case 44 (a spare flop taken into a scan chain)
+  stays open and has not been run.
+- The ECO changes 10 of the partition's masks. Keeping the new wiring to M2 to M4 did not route
+  (run 32), and no other way of sparing the upper masks was tried.
+- The registers at the partition's west edge now lie up to 36.3 um from a free NOR2, NAND2,
+  AOI22 or OAI22, beyond the 30 um reach (plan, section What the first fix took).
+- Release 2.0's open items stand, the top's clock tree and hold buffers among them (its cause is
+  now traced, run 31, and its fix waits for the next full layout).
+
 Release 2.0
 -----------
 

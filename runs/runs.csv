@@ -108,3 +108,13 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 31_top_clock_tree r29,froghopper_tsr,final,89.5,0.0,10.3,,,
 31_top_clock_tree skew60,froghopper_tsr,final,115.4,0.0,10.0,,,
 31_top_clock_tree rel12 r29 pin,froghopper_tsr,final,5.7,0.0,9.9,,,
+32_release_2_1_eco_stage try 1,service_group,eco route,,,,,200,
+32_release_2_1_eco_stage try 9,service_group,final,27.5,0.0,9.0,,0,4005.9
+33_release_2_1_record service_group_eco,service_group,sign-off,30.1,0.0,9.1,,0,4005.9
+33_release_2_1_record froghopper_tsr_eco,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
+33_release_2_1_record flat,froghopper_tsr flat,final,27.5,0.0,7.4,,,
+34_release_2_1 service_group,service_group,sign-off,30.1,0.0,9.0,,0,4005.9
+34_release_2_1 froghopper_tsr,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
+34_release_2_1 service_group_eco,service_group,sign-off,30.1,0.0,9.1,,0,4005.9
+34_release_2_1 froghopper_tsr_eco,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
+34_release_2_1 flat,froghopper_tsr flat,final,27.5,0.0,7.4,,,

@@ -7,21 +7,30 @@ corrected for the time spent inside. It is hardened in ASAP7 at 1.024 GHz as a t
 `froghopper_tsr`, and one partition, `service_group`, placed eight times with six SRAM macros
 each.
 
-<img src="doc/images/froghopper_tsr.png" height="420" alt="final top level"> <img src="doc/images/service_group.png" width="360" alt="final service group"> <img src="doc/images/service_group_spares.png" width="360" alt="service group with its spare cells in red">
+<img src="doc/images/froghopper_tsr.png" height="420" alt="final top level"> <img src="doc/images/service_group.png" width="360" alt="final service group"> <img src="doc/images/service_group_eco.png" width="360" alt="service group of release 2.1 with the spare cells that its ECO took in red">
 
-The pictures are release 2.0's final layouts (run 29); the third marks the partition's spare
-cells in red, and `doc/images/froghopper_tsr_spares.png` does the same for the top.
+The pictures are release 2.0's final layouts (run 29), which release 2.1 keeps but for metal,
+and release 2.1's partition with the 26 spare cells that its ECO took in red (run 33).
+`doc/images/service_group_spares.png` and `doc/images/froghopper_tsr_spares.png` mark every
+spare cell of each level.
 
-**Release 2.0 is signed off.** It is the base for the next tape-out: release 1.2's group
-register `PCR_OFFSET` folded into the RTL and laid out with the rest, and spare cells in both
-levels for later metal-only fixes (37 groups of 16 cells in the partition, 25 at the top,
-Froghopper-TSR plan, section Spare cells). `make signoff` with `--record` (run 29) wrote the
-figures in `runs/signoff.csv`; one `make signoff` from a clean clone of commit e7afb84 with the
-locked limits compared (run 30) then gave SIGNOFF PASS at both levels, and every own check
-passed, flat timing at SS and FF in both modes included. `make handoff` wrote and read back
-every view with the spare-cell lists. Release 2.0 (commit 4779ce8, tag `v2.0`) adds the
-run's record and the documents to e7afb84. The release notes (Froghopper-TSR release notes)
-give what changed since release 1.2, the figures of each run, and what is open or unchecked.
+**Release 2.1 is signed off.** It makes every group treat a null packet (PID 0x1FFF) as a miss
+that no group counter counts, as a metal-only ECO on release 2.0's routed partition: 26 spare
+cells taken, no cell added, removed, moved or resized, 10 metal and via masks changed and none
+below M1, and the top's layout release 2.0's to the byte. One `make signoff` from a clean clone
+(run 34) built release 2.0 and then the ECO and gave SIGNOFF PASS on all four configurations
+(`service_group`, `froghopper_tsr`, `service_group_eco`, `froghopper_tsr_eco`), with the locked
+limits compared, and every own check passed, flat timing at SS and FF in both modes over the
+eight ECO'd groups included. `make handoff` wrote and read back release 2.0's views and release
+2.1's, whose spare list marks the taken spares. The release commit is named in the release
+notes with its tag `v2.1`.
+
+Release 2.0 (commit 4779ce8, tag `v2.0`) is the base: release 1.2's `PCR_OFFSET` folded into
+the RTL and spare cells in both levels (Froghopper-TSR plan, section Spare cells). Its RTL and
+scripts are main's, so `make` builds it first; release 2.1's change is a patch in `eco/` applied
+to a copy and an ECO stage on release 2.0's routed partition. The release notes
+(Froghopper-TSR release notes) give what changed in each release, the figures of each run and
+what is open or unchecked.
 
 Releases 1.1 and 1.2 stay buildable from their commits: `git checkout a348084` (tag `v1.1`) or
 `git checkout 3915948` (tag `v1.2`) in a clean clone, then `make signoff` and `make handoff`.
@@ -30,30 +39,35 @@ files (`eco/`, `signoff/*_eco.toml`) are kept there and are not on main.
 
 ## Targets and results
 
+Release 2.1's figures (run 33 on run 29's build, repeated by run 34 from a clean clone); the
+top's layout and release 2.0's figures are run 29's.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| bus cycles per packet, both links saturated | at most 12 | 12.0 | 29 (sign-off bench) |
-| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 29 (`make latency-check`) |
-| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 29 |
-| partition cells, final (`CHANNELS` = 24) | about 23,000 | 22,823, of them 592 spare cells and 475 hold buffers (22,104 without spares, run 28) | 29 |
-| top cells, final | about 10,600 | 13,235, of them 400 spare cells and 1,891 hold buffers (12,930 without spares, run 28) | 29 |
-| partition setup / hold slack, sign-off | not negative | +30.1 ps (SS) / +9.0 ps (FF) | 29 |
-| top setup / hold slack, sign-off | not negative | +94.3 ps (SS) / +10.3 ps (FF), +10.1 ps at TT | 29 |
-| flat setup / hold across both levels, both modes | not negative | +27.5 ps (SS) / +9.1 ps (FF), +12.9 ps (SS) | 29 (`make flat-timing`) |
-| SLVT share per level, final netlists | at most 25% | partition 7.9%, top 2.4% | 29 (`make slvt-share`) |
+| bus cycles per packet, both links saturated | at most 12 | 12.0 | 33 (sign-off bench) |
+| header beat to its buffer write | at most 12 cycles, equal in all groups | 8 in all eight groups | 33 (`make latency-check`) |
+| pacer pick of a channel and its head slot | one cycle | held by RTL assertions in every bench run | 33 |
+| partition cells, final (`CHANNELS` = 24) | about 23,000 | 22,823, of them 592 spare cells (26 taken by the ECO) and 475 hold buffers | 33 |
+| top cells, final | about 10,600 | 13,235, of them 400 spare cells and 1,891 hold buffers | 29 |
+| the ECO: cells added, removed, moved, resized | none (a metal-only change) | 0, 0, 0, 0; 67 nets rerouted | 33 (sign-off `frozen`) |
+| the ECO: layers changed | metal and vias only | 10 masks (M2 to M6, V1 to V5), none below M1 | 33 (`make mask-diff`) |
+| partition setup / hold slack, sign-off | not negative | +30.1 ps (SS) / +9.1 ps (FF) | 33 |
+| top setup / hold slack, sign-off | not negative | +94.3 ps (SS) / +10.3 ps (FF), +10.1 ps at TT | 33 |
+| flat setup / hold across both levels, both modes | not negative | +27.5 ps (SS) / +7.4 ps (FF), +12.9 ps (SS) | 33 (`make flat-timing`) |
+| SLVT share per level, final netlists | at most 25% | partition 7.9%, top 2.4% | 33 (`make slvt-share`) |
 | channels between partitions | at most 10 um | 5.93 to 5.98 um | 29 (`make checks-top`) |
-| static IR drop per rail, both levels added | at most 3% (0.5% partition, 2.5% top) | VDD 0.32% + 1.89% = 2.21%, VSS 0.29% + 2.38% = 2.66% | 29 |
+| static IR drop per rail, both levels added | at most 3% (0.5% partition, 2.5% top) | VDD 0.32% + 1.89% = 2.21%, VSS 0.29% + 2.38% = 2.66% | 29 and 33 |
 | clock tree: groups and bridge against the top's registers | within 48.8 ps | groups +13.1 to +28.6 ps (SS), +6.5 to +16.1 ps (FF); bridge +28.4 and -13.6 ps | 29 (`make clock-check`) |
-| scan chains | at most 300 flops, one domain, one level | 20 chains of 271 or 272 flops in each group, 16 top chains of 171 to 178, spare flops on none | 29 (`make checks`, scan shift simulation) |
-| spare cells | within reach of every register (the plan's figure) | every register within 30 um (partition) and 60 um (top) of a spare flop | 29 (`make check-spares`) |
-| line and branch coverage | at least 90% | top 100% and 99.7%, partition 100% and 100% | 29 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 20 | 29 |
-| planted faults | each caught | 7 of 7 (partition) | 29 |
-| gate-level simulation | every test, every start | all 24 items at each level | 29 |
-| outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 29 |
+| scan chains | at most 300 flops, one domain, one level | 20 chains of 271 or 272 flops in each group, 16 top chains of 171 to 178, spare flops on none | 33 (`make checks`, scan shift simulation) |
+| spare cells | within reach of every register (the plan's figure) | every register within 30 um (partition) and 60 um (top) of a free spare flop; free NOR2, NAND2, AOI22 and OAI22 up to 36.3 um from the partition's west edge after the ECO | 33 (`make check-spares-eco`) |
+| line and branch coverage | at least 90% | top 100% and 99.7%, partition 100% and 100% | 33 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 20 | 33 |
+| planted faults | each caught | 10 of 10 (partition, release 2.1's three among them) | 33 |
+| gate-level simulation | every test, every start | all 24 items at each level, on the ECO's netlist | 33 |
+| outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 33 |
 
-Power with the assumed macro power is 41.9 mW per group and 342.6 mW for the top with its eight
-groups (run 29). Paths through the SRAMs rest on typical-only views with a 10% derate, so their
+Power with the assumed macro power is 41.9 mW per group and 342.7 mW for the top with its eight
+groups (run 33). Paths through the SRAMs rest on typical-only views with a 10% derate, so their
 slack, and the power and drop figures, are estimates.
 
 ## Hand-off
@@ -89,10 +103,11 @@ and KLayout with the ASAP7 platform of OpenROAD-flow-scripts, and the `signoff` 
 which is the project's sign-off.
 
 - `bash .ci/run` is the test command: the sign-off's lock, design, bench, coverage and
-  mutant checks at both levels, the partition's flow through placement with its equivalence
-  proof, floorplan and spare-cell checks, the top's synthesis, and the early sign-off of both
-  levels. It passed 7 of 7 steps in 12 minutes (720 s) in a fresh clone of commit 29353ac with
-  an empty HOME (run 30), against the 20 minutes aimed at.
+  mutant checks at both levels, release 2.1's patched bench (`make eco-src` and the partition's
+  ECO configuration), the partition's flow through placement with its equivalence proof,
+  floorplan and spare-cell checks, the top's synthesis, and the early sign-off of both levels.
+  It passed 9 of 9 steps in 869 s (14.5 minutes) in a fresh clone of commit 5d0432e with an
+  empty HOME, beside run 34 (run 34), against the 20 minutes aimed at.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS, through
   each level's ECO stage on the routed database (`make eco-LEVEL`); `make place-LEVEL` stops
   at placement. Each level reaches GDS in about 3 minutes here.
@@ -110,19 +125,26 @@ which is the project's sign-off.
   below M1, a cell or a placed cell differs, and lists the metal and via masks that do.
   `make test-mask-diff` shows it failing on bad copies of the base GDS.
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
-  checks. Its misses are the next work. With `make handoff` it took 61 minutes from a clean clone in run 30.
+  checks, and then does the same for release 2.1: `make eco-signoff` builds the patched copy
+  (`make eco-src`, `make eco-synth`), runs the ECO stage on release 2.0's routed partition
+  (`make eco`), signs off `signoff/service_group_eco.toml` and `signoff/froghopper_tsr_eco.toml`
+  and runs the own checks on the chip with the ECO'd groups (`make eco-own-checks`). Its misses
+  are the next work. With `make handoff` it took 139 minutes from a clean clone in run 34.
 - `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
-  read-back failing on a bad input. `make images images-spares` draws the pictures.
+  read-back failing on a bad input. `make images images-spares images-eco` draws the pictures.
 
 Build results go to `build/`, which is not committed.
 
 ## Status
 
-Release 2.0 is signed off (run 30). `signoff/pending` is empty. Open, with figures and causes
-in the release notes: flat setup +27.5 ps against release 1.1's +33.3 ps (a token path inside
-the partition), the top's hold buffers (1,891 against 1,432, mostly at the ingress and bridge
-inputs, which follow the top's later clock tree), crosstalk, which nothing times, and DRC run
-on the sign-off's draw of windows only. A `PCR_OFFSET` value taken up to five cycles late
-cannot be seen at the ports, and no fix has yet been tried on the spare cells. `runs/` holds
-the run table (`runs/runs.csv`) and a record of each run that decided something. The tools,
-their versions and the step each runs are in `tools/README.rst`.
+Release 2.1 is signed off (run 34). `signoff/pending` is empty. Open, with figures and causes
+in the release notes: flat hold at FF +7.4 ps against release 2.0's +9.1 ps, on a top path that
+the ECO does not touch, whose output budget counts from another reference register with the
+ECO'd groups; no drawn mutant falls in the null logic, which three planted faults stand for;
+no spare flop has been taken, so the re-link of a spare flop into a scan chain has not run; the
+ECO changes 10 masks; and release 2.0's open items: flat setup +27.5 ps against release 1.1's
++33.3 ps (a token path inside the partition), the top's hold buffers (1,891 against 1,432, now
+traced to the clock tree builder's skew limit, run 31), crosstalk, which nothing times, and DRC
+run on the sign-off's draw of windows only. `runs/` holds the run table (`runs/runs.csv`) and a
+record of each run that decided something. The tools, their versions and the step each runs
+are in `tools/README.rst`.
