@@ -19,7 +19,8 @@ flat timing at SS and FF in both modes over the eight ECO'd groups, the spare ch
 the mask comparison and the top's layout against release 2.0's included. ``make handoff`` then
 wrote and read back both releases' views. The layouts are the same bytes as those of runs 29 and
 33. CI passed 9 of 9 steps in 869 s on commit 5d0432e. The release commit adds the records, the
-documents, the ECO's picture and its drawing option to 5d0432e; it carries the tag ``v2.1``.
+documents, the ECO's picture and its drawing option to 5d0432e. It is commit f009de6 and
+carries the tag ``v2.1``.
 
 What changed since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,8 +22,7 @@ below M1, and the top's layout release 2.0's to the byte. One `make signoff` fro
 (`service_group`, `froghopper_tsr`, `service_group_eco`, `froghopper_tsr_eco`), with the locked
 limits compared, and every own check passed, flat timing at SS and FF in both modes over the
 eight ECO'd groups included. `make handoff` wrote and read back release 2.0's views and release
-2.1's, whose spare list marks the taken spares. The release commit is named in the release
-notes with its tag `v2.1`.
+2.1's, whose spare list marks the taken spares. Release 2.1 is commit f009de6, tag `v2.1`.
 
 Release 2.0 (commit 4779ce8, tag `v2.0`) is the base: release 1.2's `PCR_OFFSET` folded into
 the RTL and spare cells in both levels (Froghopper-TSR plan, section Spare cells). Its RTL and
