@@ -70,7 +70,7 @@
       "+test=random",
       "+test=malformed",
       "+test=buffer",
-      "+test=table",
+      "+test=table,null_packets",
       "+test=pcr",
       "+test=pacer",
       "+test=backpressure",

@@ -277,6 +277,9 @@ package tsr_model_pkg;
       entry_t previous;
       entry_t after;
       tsr_expect x;
+      // A null packet is neither looked up nor counted.
+      if (pid == NULL_PID)
+        return null;
       if (way < 0 || e_channel(table_way[way][set]) >= CHANNELS) begin
         misses++;
         return null;

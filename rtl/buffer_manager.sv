@@ -11,6 +11,7 @@ module buffer_manager
   input  logic                               stage_eop,
   input  logic                               stage_abort,
   input  logic                               stage_hit,
+  input  logic                               stage_null,
   input  logic [CW-1:0]                      stage_channel,
 
   input  logic [CHANNELS-1:0][SLOT_W-1:0]    cap,
@@ -266,7 +267,7 @@ module buffer_manager
       abort_event     <= 1'b0;
     end else begin
       enqueue_event   <= linked;
-      miss_event      <= header & !stage_hit;
+      miss_event      <= header & !stage_hit & !stage_null;
       cap_event       <= header & stage_hit & !cap_pass;
       full_event      <= header & stage_hit & cap_pass & !any_free;
       abort_event     <= aborted;

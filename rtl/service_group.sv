@@ -66,6 +66,7 @@ module service_group
   logic [7:0]         command_set;
   logic [ENTRY_W-1:0] command_entry, command_read_entry;
   logic               stage_valid, stage_sop, stage_eop, stage_abort, stage_hit;
+  logic               stage_null;
   logic [127:0]       stage_data;
   logic [CW-1:0]      stage_channel;
 
@@ -93,6 +94,7 @@ module service_group
     .stage_abort        (stage_abort),
     .stage_data         (stage_data),
     .stage_hit          (stage_hit),
+    .stage_null         (stage_null),
     .stage_channel      (stage_channel)
   );
 
@@ -117,6 +119,7 @@ module service_group
     .stage_eop       (stage_eop),
     .stage_abort     (stage_abort),
     .stage_hit       (stage_hit),
+    .stage_null      (stage_null),
     .stage_channel   (stage_channel),
     .cap             (cap),
     .pick_valid      (pick_valid),

@@ -32,6 +32,7 @@ module table_lookup
   output logic          stage_abort,
   output logic [127:0]  stage_data,
   output logic          stage_hit,
+  output logic          stage_null,      // input PID is the null PID
   output logic [CW-1:0] stage_channel
 );
 
@@ -57,6 +58,7 @@ module table_lookup
   logic [ENTRY_W-1:0] entry_new;
   logic               way_hit [2];
   logic               header_6;
+  logic               null_6;
 
   // SWEEP
   always_ff @(posedge clk) begin
@@ -153,6 +155,10 @@ module table_lookup
   end
 
   // CYCLE 7: HIT REGISTERED
+  // A null packet never hits, whatever its set holds, so it takes no slot and
+  // its entry is not written back.
+  assign null_6 = data_6[84:72] == NULL_PID;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -165,7 +171,7 @@ module table_lookup
       sop_7       <= sop_6;
       stage_eop   <= eop_6;
       stage_abort <= abort_6;
-      hit_7       <= header_6 & (way_hit[0] | way_hit[1]);
+      hit_7       <= header_6 & (way_hit[0] | way_hit[1]) & !null_6;
     end
   end
 
@@ -176,7 +182,8 @@ module table_lookup
     entry_7 <= way_hit[0] ? way_data[0] : way_data[1];
   end
 
-  assign stage_sop = sop_7;
+  assign stage_sop  = sop_7;
+  assign stage_null = data_7[84:72] == NULL_PID;
 
   // CYCLE 7: CONTINUITY AND REWRITE
   logic       payload, duplicate, advance;

@@ -10,6 +10,7 @@ package tsr_pkg;
   localparam int BEATS = 12;                     // 128-bit beats per packet
   localparam int WORDS = 47;                     // 32-bit egress words per packet
   localparam int SETS = 256;
+  localparam logic [12:0] NULL_PID = 13'h1FFF;  // stuffing, never a hit
 
   // SCAN
   localparam int GROUP_CHAINS = 20;              // chains per service group
