@@ -113,8 +113,9 @@ Ports
      - scan chains (20 for each group, then 16 of the top level)
 
 Every output is driven by a register, gated by its domain's reset where it is a valid or a
-ready. Data, sop, eop and channel outputs are held while valid is high and ready is low,
-and the same is expected of the inputs.
+ready. A valid, once high, stays high until its word or beat is accepted, unless a reset
+takes it low, and data, sop, eop and channel are held with it. The same is expected of the
+inputs.
 
 Ingress links
 -------------
@@ -128,18 +129,27 @@ field control in bits [5:4] and the continuity counter in bits [3:0].
 Acceptance and the shared bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both links feed one internal bus that carries one packet in twelve consecutive cycles.
-A port is either between packets or inside one.
+Both links feed one internal bus that carries one packet at a time, in twelve consecutive
+cycles while its front end keeps valid high. A port is either between packets or inside one.
 
 - Between packets, ``ingN_ready`` is low until the port is granted the next bus slot.
   A port asks for a slot while ``ingN_valid`` is high. When it is granted, ready rises and
   the beat on offer is accepted. The beat is expected to be a sop beat.
 - Inside a packet, ready stays high, so a front end that keeps valid high sends its twelve
   beats in twelve cycles.
-- Grants alternate between the two ports when both ask. A grant for a new sop beat puts
-  that beat on the bus no sooner than twelve cycles after the previous sop beat, from
-  either port. A port that holds the bus keeps it until its packet ends. With both links
-  saturated, each link therefore carries one packet in 24 cycles and the bus is never idle.
+- A port also asks for the next slot in the cycle in which beat 11 of its packet is accepted
+  with eop. If the other port does not ask in that cycle, the slot is granted to this port
+  and ready stays high for one more cycle, so a sop beat offered at once is accepted twelve
+  cycles after the previous one. If no sop beat is accepted in that cycle, ready falls and
+  the slot is given back: a request of the other port can then be granted one cycle later.
+  A beat without sop accepted in that cycle is a stray beat.
+- Grants for sop beats alternate between the two ports when both ask. Stray beats are taken
+  outside this order and use no slot. A grant for a new sop beat puts that beat on the bus
+  no sooner than twelve cycles after the previous sop beat, from either port. A port that
+  holds the bus keeps it until its packet ends, even while its front end pauses, so the
+  other port waits. A saturated link alone therefore carries one packet in 12 cycles, two
+  saturated links one packet each in 24 cycles, and the bus is never idle while a packet
+  is offered.
 - The ready for a sop beat rises only while the port holds a grant, so a header never
   waits inside the block, and the header latency below holds with both ports busy.
 - ``ingN_ready`` is also low while the core reset is in effect, and after it until every
@@ -169,7 +179,8 @@ Errors on a link
    * - sop on beat 1 to 11
      - this beat ends the packet instead of carrying data. It goes to the groups marked
        aborted, and the interrupted packet is dropped. The new packet that this sop began
-       is lost as well: its beats that follow are stray beats.
+       is lost as well: its beats that follow are stray beats. The new packet is not counted
+       in ``PORTn_PACKETS``.
      - ``PORTn_FRAMING_ERRORS``
    * - a beat that is not sop, offered between packets
      - the port takes a grant, accepts the beat and discards it, and gives the grant back
@@ -197,7 +208,8 @@ The set index is the 8-bit hash of tag and PID::
 
 Both ways of that set are read. A way hits when its entry is valid and its tag and input
 PID equal the packet's. Software keeps at most one hit per set. If both ways hit, way 0 is
-taken. A hit whose entry has a channel of ``CHANNELS`` or more counts as a miss.
+taken. A hit whose entry has a channel of ``CHANNELS`` or more counts as a miss and leaves
+its entry as it was.
 
 Null packets
 ~~~~~~~~~~~~
@@ -308,7 +320,10 @@ Each channel has a token bucket, in units of 1/256 byte. At every step of the ma
 ``min(TOKENS + RATE, DEPTH)``. A channel is eligible when its queue holds a linked packet
 and it has at least 48,128 tokens (188 bytes). When egress can take a packet, the pacer picks
 the next eligible channel in round-robin order after the one it picked last, takes the head
-packet of that channel, and subtracts 48,128 tokens. Tokens after reset are 0, and RATE and
+packet of that channel, and subtracts 48,128 tokens. After reset it starts at channel 0.
+Egress can take the next packet once it has read the last beat of the packet it is sending
+from the buffer, after that packet's word 0 and before its word 46. A step reaches the
+buckets within 16 cycles of its ``mclk_sync`` pulse. Tokens after reset are 0, and RATE and
 DEPTH are 0, so nothing leaves a group until software sets them.
 
 Egress link
@@ -352,7 +367,8 @@ Master time
 ~~~~~~~~~~~
 
 The master-time count is the number of rising edges of ``mclk_sync`` (a cycle sampled high
-after one sampled low) since the core reset ended. It is 32 bits and wraps.
+after one sampled low) since the core reset ended. It is 32 bits and wraps. A pulse in the
+first three ``clk`` cycles after ``rst_n`` rises may or may not be counted.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,11 +381,13 @@ Latency and throughput
    * - header beat accepted at ingress to its write into the group's buffer
      - 8 cycles, in every group
    * - bus
-     - one packet every 12 cycles with both links saturated
+     - one packet every 12 cycles, with one link saturated or both
    * - group decisions
      - one enqueue or drop for every packet on the bus, in every group
    * - header accepted to word 0 offered, for an idle group with tokens and egress ready
      - the same number of cycles in every group, at most 40
+   * - a channel becomes eligible in an idle group with egress ready, to its word 0 offered
+     - at most 8 cycles
    * - egress
      - one packet in at most 51 cycles while ready stays high
 
@@ -386,13 +404,14 @@ Transactions
 - One transaction is handled at a time. While the interface is idle, ``awready``,
   ``wready`` and ``arready`` are high. An address or data beat is accepted and held; a
   write starts once its address and data are both held. No new address is accepted from
-  then until the response handshake completes.
+  then until the response handshake completes, nor while a read runs, from its address to
+  its response handshake.
 - If a write address and a read address are accepted at the same edge, the write is done
   first, then the read.
 - A write with ``wstrb`` other than 4'b1111 changes nothing and gets SLVERR (2'b10).
 - Reading or writing an address that is not in the tables below, writing a read-only
-  register, reading at group 15, or any access at block 9 to 14 changes nothing and gets
-  SLVERR. A read that gets SLVERR returns 0 on ``rdata``.
+  register, reading a write-only register, reading at group 15, or any access at block 9
+  to 14 changes nothing and gets SLVERR. A read that gets SLVERR returns 0 on ``rdata``.
 - A write to group 15 is done in every group, in order from group 0 to 7, and gets SLVERR
   if any group refused it.
 - The response to a write comes after the write has taken effect. The response to a table
@@ -570,7 +589,11 @@ The table's memory has no write mask, so an entry is staged in ``TABLE_LO`` and
 between its read and its write-back, so a write-back never restores an entry that
 software has just changed, and a lookup never sees half of an entry. A packet whose header
 is accepted at ingress after the write response sees the new entry. One whose header was
-accepted before the write was issued sees the old one. Between the two, either.
+accepted before the edge at which the command's address and data had both been accepted
+sees the old one. Between the two, either. A read command waits for lookups in the same
+way. It returns the entry with the write-back of every packet whose header was accepted
+before the command was issued, and without that of any packet accepted after its response.
+Between the two, either.
 
 Resets
 ------
@@ -589,8 +612,10 @@ handshake that was visible at the ports before the reset completes or is answere
    * - ``rst_n`` low
      - At the third ``clk`` edge after the fall and every edge after it, ``ingN_ready`` is
        low. The groups take the reset through the bus spine's two register stages and
-       their own, so ``egN_valid`` is low from the sixth edge. The bridge holds ``awready``, ``wready`` and ``arready`` low from the first
-       ``aclk`` edge that sees it. Packets inside the block are lost. An access whose
+       their own, so ``egN_valid`` is low from the sixth edge. ``awready``, ``wready`` and
+       ``arready`` are low from the second ``aclk`` edge at or after the third ``clk`` edge
+       after the fall. An address taken at the first such edge gets SLVERR, and a data beat
+       taken then waits for its address as usual. Packets inside the block are lost. An access whose
        address was accepted before and whose response is not yet offered gets SLVERR (and
        ``rdata`` 0). A response already offered is kept until its handshake. ``bvalid`` and ``rvalid``
        still work, since the register interface is not in reset.
@@ -633,6 +658,13 @@ Contention
    * - both links offer a sop beat in one cycle
      - the grant alternates, starting with the port that was not granted last; after reset
        port 0 first. The other port's ready stays low until its slot.
+   * - one port's beat 11 with eop is accepted in the cycle in which the other port asks
+     - the other port is granted the next slot, and the first port's ready falls after its
+       last beat
+   * - the other port asks in the cycle after a port's last beat, while that port holds
+       the slot granted at its last beat
+     - if a sop beat is accepted from the first port in that cycle, the other port waits
+       for the slot after it. If not, the other port is granted in the next cycle
    * - software writes an entry while a packet of the same set is looked up
      - the write waits until that lookup's write-back, then lands (see Table access)
    * - software writes or reads an entry while a null packet of the same set is looked up,
@@ -655,6 +687,13 @@ Contention
        as a gap in egress valid
    * - a write and a read address accepted at one edge
      - the write first, then the read
+   * - software writes ``CAP[c]`` while a header of channel c is checked
+     - the old or the new cap. A header accepted after the write response is checked against
+       the new one, one accepted eight cycles or more before the write was issued against the
+       old one
+   * - software writes ``RATE[c]`` or ``DEPTH[c]`` near a master-time step
+     - a step whose pulse comes after the write response uses the new value, one whose pulse
+       came 16 cycles or more before the write was issued the old one. Between, either
    * - software writes ``PCR_OFFSET`` while a packet of that group is between word 0
        acceptance and its correction (added in release 1.2)
      - the packet keeps the value held in the cycle before its word 0 acceptance. At the ports, a

@@ -35,10 +35,15 @@ module ingress_merge (
   // ROUND ROBIN
   logic       last_port;                 // port of the last sop grant
   logic [1:0] granted;                   // sop grant made in the last cycle
+  logic [1:0] offered;                   // sop grant made two cycles ago
   logic [3:0] slot_wait;                 // cycles until the next sop grant may be made
+  logic       unused;
   logic       slot_free;
 
-  assign slot_free = !continues[0] && !continues[1] && !(|granted) && slot_wait == 4'd0
+  // A grant made at a port's last beat finds no sop beat when its front end pauses, and
+  // the slot is then given back, so that the other port is not held for twelve cycles.
+  assign unused = |(offered & ~beat_sop);
+  assign slot_free = !continues[0] && !continues[1] && !(|granted) && (slot_wait == 4'd0 || unused)
                      && accept_enable;
   assign sop_grant[0] = slot_free && sop_request[0] && (!sop_request[1] || last_port);
   assign sop_grant[1] = slot_free && sop_request[1] && (!sop_request[0] || !last_port);
@@ -49,13 +54,17 @@ module ingress_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted <= '0;
+      offered <= '0;
       last_port <= 1'b1;
       slot_wait <= '0;
     end else begin
       granted <= sop_grant;
+      offered <= granted;
       if (|granted) begin
         last_port <= granted[1];
         slot_wait <= SLOT_WAIT;
+      end else if (unused) begin
+        slot_wait <= '0;
       end else if (slot_wait != 4'd0) begin
         slot_wait <= slot_wait - 4'd1;
       end

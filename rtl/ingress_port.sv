@@ -68,8 +68,11 @@ module ingress_port (
   assign header_accepted = start && sync_ok;
 
   // GRANTS
-  // Stray beats use no bus slot, so they are taken without the merge
-  assign sop_request = in_valid && in_sop && !in_packet && !ready;
+  // A port also asks at its last beat, so that a lone link that sends the next sop beat at
+  // once keeps ready high and loses no cycle between packets. Stray beats use no bus slot,
+  // so they are taken without the merge.
+  assign sop_request = in_valid && in_sop && !in_packet && !ready
+                       || accept && in_packet && normal_end;
   assign stray_grant = in_valid && !in_sop && !in_packet && !ready && accept_enable;
 
   // FRAMING STATE
