@@ -343,42 +343,6 @@ check-spares:
 	$(call check_spares,froghopper_tsr,$(BUILD)/froghopper_tsr/6_final.def) || status=1; \
 	exit $$status
 
-# RELEASE 2.1 ECO
-# The spares of the ECO's partition against the list that its ECO stage wrote, with the
-# dont_touch marks dumped from its final database, and its GDS against release 2.0's layer by
-# layer. Both read what exists, rebuild nothing and fail if an input is missing.
-ECO_LEVEL_DIR := $(BUILD)/eco/build/service_group
-SPARES_ECO_DIR := $(BUILD)/ownchecks/spares_eco
-
-.PHONY: check-spares-eco
-check-spares-eco: export FLAGS_DB = $(ECO_LEVEL_DIR)/6_final.odb
-check-spares-eco: export FLAGS_OUT = $(SPARES_ECO_DIR)/spare_flags.tsv
-check-spares-eco:
-	rm -f $(SPARES_ECO_DIR)/spare_flags.tsv $(SPARES_ECO_DIR)/report.txt
-	$(call layout,ownchecks/spares_eco,spare_flags,scripts/spare_flags.tcl)
-	$(call check_spares,service_group,$(ECO_LEVEL_DIR)/6_final.def) \
-	    --taken $(ECO_LEVEL_DIR)/reports/eco_spares.tsv --dont-touch $(SPARES_ECO_DIR)/spare_flags.tsv \
-	    | tee $(SPARES_ECO_DIR)/report.txt
-
-# Only metal and via layers up to the partition's top layer may differ, and some must. The kit's
-# layer properties name the layers.
-MASK_BASE_GDS ?= $(BUILD)/service_group/6_final.gds
-MASK_ECO_GDS ?= $(ECO_LEVEL_DIR)/6_final.gds
-MASK_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
-MASK_DIR := $(BUILD)/ownchecks/masks
-
-.PHONY: mask-diff test-mask-diff
-mask-diff:
-	rm -f $(MASK_DIR)/report.txt
-	mkdir -p $(MASK_DIR)
-	$(PYTHON_EXE) scripts/mask_diff.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --layers $(MASK_LAYERS) \
-	    --threads 2 --top-layer M6 --expect-change --report $(MASK_DIR)/report.txt
-
-# The mask diff must pass the base against itself and a copy with an M2 wire added, and fail on
-# the copies that tests/cases/mask_faults.py writes from the base.
-test-mask-diff:
-	PYTHON_EXE=$(PYTHON_EXE) scripts/test_mask_diff.sh $(MASK_BASE_GDS) $(MASK_LAYERS) $(MASK_DIR)/tests
-
 # Each check must fail on the bad inputs kept in tests/cases
 test-checks: $(BUILD)/service_group/3_place.odb
 	DESIGN_NAME=service_group LEVEL_DIR=$(BUILD)/service_group SDC_FILE=constraints/service_group.sdc \
@@ -638,8 +602,7 @@ test-hold-buffers:
 
 # SIGN-OFF
 # Rebuilds every level to GDS, signs off the partition before the top (the top's check
-# "levels" reads the partition's run), then runs the project's own checks on the results, and
-# then does the same for release 2.1's ECO (eco/eco.mk).
+# "levels" reads the partition's run), then runs the project's own checks on the results.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
@@ -652,7 +615,6 @@ signoff:
 	signoff run signoff/service_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/froghopper_tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The own checks of the final layouts and netlists. None rebuilds a layout stage.
@@ -843,5 +805,3 @@ test-handoff: export READ_NETLIST = $(HANDOFF_DIR)/service_group/service_group.v
 test-handoff: export READ_UNTIMED =
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_LIBS_$(corner) = $(call handoff_libs,service_group,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval test-handoff: export HANDOFF_SPEF_$(corner) = $(HANDOFF_DIR)/service_group/service_group_$($(corner)_SPEF).spef))
-
-include eco/eco.mk

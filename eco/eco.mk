@@ -1,4 +1,7 @@
 # RELEASE 2.1
+# Only the Makefile of commit f009de6 (tag v2.1), where the RTL is release 2.0's, includes this
+# file. Release 2.2 has the change in its RTL and is laid out again, so the patches do not apply
+# on later commits.
 # The change of release 2.1 is a patch on release 2.0's RTL and model, and one on its testbench,
 # applied in that order to a copy. Release 2.0's sources stay as they are, so every stage above
 # still builds release 2.0.

@@ -122,3 +122,15 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/cases/bench_offset_release_late.patch"
 fails = "bench:run/test=pcr"
+
+[[fault]]
+patch = "tests/cases/null_compare_without_bit_12.patch"
+fails = "bench:run/test=table,null_packets"
+
+[[fault]]
+patch = "tests/cases/null_counted_in_drop_miss.patch"
+fails = "bench:run/test=table,null_packets"
+
+[[fault]]
+patch = "tests/cases/null_updates_entry.patch"
+fails = "bench:run/test=table,null_packets"

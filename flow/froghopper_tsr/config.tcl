@@ -55,7 +55,7 @@ set place_density 0.60
 
 # SPARE CELLS
 set spare_groups 20             ;# of 16 cells, shared by registers
-set spare_cover_groups 5        ;# at the farthest registers, the fewest that meet the reach
+set spare_cover_groups 6        ;# at the farthest registers, the fewest that meet the reach
 set spare_reach_margin 2.0      ;# um, kept for the moves of the clock tree and repair
 set spare_unit_clocks {u_bridge aclk}  ;# units whose spare flops run on another clock than clk
 
