@@ -18,7 +18,11 @@ as it stood. The change of release 2.1 (null packets) and its ECO plan were read
 stage was written, with a null header followed through cycles 5 to 8 in every case of hit,
 miss, abort and table command, the netlist's register polarity, the spares in reach, the new
 paths' timing and hold, scan, equivalence and the routing of the changed nets; that added
-cases 45 to 49. Each row gives the
+cases 45 to 49. The change of release 2.2 (a port asks again at its last beat) was read against
+the requirements, the plan, the interface and the RTL, with one link saturated, the other port
+starting at each cycle around a packet's end, pauses, framing errors, bad sync, stray beats, the
+core reset and the table clear, the port counters and the new paths' depth, in a small bench of
+the two ports and the merge with random runs; that added cases 50 to 54. Each row gives the
 failing case as it stood in the plan, its severity, what was changed, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -433,3 +437,45 @@ layout run that covers it. Bench runs are named by their ``+test`` plusarg.
        the merged GDS) and flat timing over all eight ECO'd instances in both modes at SS and FF
        run in ``make eco-signoff``.
      - run 33
+   * - 50
+     - No test covered the change. The workload sends on the two ports in turn, so it measures
+       the figure with both links busy, which release 2.1 already met. Removing the request at
+       the last beat gives release 2.1's behaviour back, and removing the give-back makes the
+       other port wait twelve cycles more after an unused slot. Neither would fail a run.
+     - medium
+     - The ``single_link`` test sends on one link at a time, checks every sop beat 12 cycles
+       after the one before, and works the contention rows at the cycles they name. The
+       workload also measures one link alone, and the README gives both figures. A planted
+       fault removes the request at the last beat.
+     - ``+test=malformed,single_link`` and its planted fault
+   * - 51
+     - The Acceptance section said a port asks when beat 11 is accepted with eop, where the RTL
+       also needs it without sop, and said the next sop is accepted twelve cycles after the
+       previous one, which holds only when the packet had no pause.
+     - low
+     - The section says "with eop and without sop", and that the sop beat offered in the cycle
+       after beat 11 is accepted at the next edge.
+     - ``+test=malformed,single_link``
+   * - 52
+     - "The bus is never idle while a packet is offered" is false: after a packet that ends with
+       eop on beat 2, both ports offering a sop wait about nine cycles for the next slot, and a
+       front end's pause inside a packet idles the bus too.
+     - low
+     - The sentence is limited to links saturated with well-framed packets.
+     - ``+test=malformed``, ``+test=random``
+   * - 53
+     - The Acceptance section gave the grant only as an internal event with a lower bound, so
+       the cycle at which a port's ready rises and its beat is accepted, in particular after a
+       slot is given back, could not be checked at the ports.
+     - low
+     - The section and the two new contention rows give the edge at which ready rises and the
+       edge at which the sop beat is accepted, for a free slot, a held slot that is used and one
+       that is given back.
+     - ``+test=malformed,single_link``
+   * - 54
+     - A beat without sop taken in the slot held after a last beat is a stray beat, yet it
+       delays the other port by one cycle, while the Errors table said stray beats use no slot.
+     - low
+     - The stray-beat row and the Acceptance section say that such a beat is discarded and the
+       slot given back, one cycle later for the other port.
+     - ``+test=malformed,single_link``

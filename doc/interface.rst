@@ -133,23 +133,28 @@ Both links feed one internal bus that carries one packet at a time, in twelve co
 cycles while its front end keeps valid high. A port is either between packets or inside one.
 
 - Between packets, ``ingN_ready`` is low until the port is granted the next bus slot.
-  A port asks for a slot while ``ingN_valid`` is high. When it is granted, ready rises and
-  the beat on offer is accepted. The beat is expected to be a sop beat.
+  A port asks for a slot while ``ingN_valid`` is high. A port that asks while a slot is free,
+  and that the other port does not win, is granted at once: ready rises at the next ``clk``
+  edge and the beat on offer is accepted at the edge after it. The beat is expected to be a
+  sop beat.
 - Inside a packet, ready stays high, so a front end that keeps valid high sends its twelve
   beats in twelve cycles.
 - A port also asks for the next slot in the cycle in which beat 11 of its packet is accepted
-  with eop. If the other port does not ask in that cycle, the slot is granted to this port
-  and ready stays high for one more cycle, so a sop beat offered at once is accepted twelve
-  cycles after the previous one. If no sop beat is accepted in that cycle, ready falls and
-  the slot is given back: a request of the other port can then be granted one cycle later.
-  A beat without sop accepted in that cycle is a stray beat.
+  with eop and without sop (changed in release 2.2). If the other port does not ask in that
+  cycle, the slot is granted to this port and ready stays high for one more cycle, so a sop
+  beat offered in the cycle after beat 11 is accepted at the next edge. If no sop beat is
+  accepted then, ready falls and the slot is given back. A request of the other port is then
+  granted one cycle later than it would have been without the held slot: a sop beat that it
+  offers from the cycle after beat 11 is accepted at the third edge after beat 11's, where it
+  is otherwise accepted at the second. A beat without sop accepted in the held slot is a
+  stray beat, and the slot is given back in the same way.
 - Grants for sop beats alternate between the two ports when both ask. Stray beats are taken
   outside this order and use no slot. A grant for a new sop beat puts that beat on the bus
   no sooner than twelve cycles after the previous sop beat, from either port. A port that
   holds the bus keeps it until its packet ends, even while its front end pauses, so the
-  other port waits. A saturated link alone therefore carries one packet in 12 cycles, two
-  saturated links one packet each in 24 cycles, and the bus is never idle while a packet
-  is offered.
+  other port waits. A saturated link alone therefore carries one packet in 12 cycles, and two
+  saturated links one packet each in 24 cycles, so the bus is not idle while one link or
+  both are saturated with well-framed packets.
 - The ready for a sop beat rises only while the port holds a grant, so a header never
   waits inside the block, and the header latency below holds with both ports busy.
 - ``ingN_ready`` is also low while the core reset is in effect, and after it until every
@@ -184,7 +189,8 @@ Errors on a link
      - ``PORTn_FRAMING_ERRORS``
    * - a beat that is not sop, offered between packets
      - the port takes a grant, accepts the beat and discards it, and gives the grant back
-       without using a bus slot.
+       without using a bus slot. A beat that is not sop, taken in the slot that a port holds
+       after its last beat, is discarded too, and the slot is given back (see Acceptance).
      - ``PORTn_STRAY_BEATS``
 
 A packet with bad sync and a framing error counts only as a sync error. Every packet whose
@@ -659,12 +665,15 @@ Contention
      - the grant alternates, starting with the port that was not granted last; after reset
        port 0 first. The other port's ready stays low until its slot.
    * - one port's beat 11 with eop is accepted in the cycle in which the other port asks
-     - the other port is granted the next slot, and the first port's ready falls after its
-       last beat
-   * - the other port asks in the cycle after a port's last beat, while that port holds
-       the slot granted at its last beat
-     - if a sop beat is accepted from the first port in that cycle, the other port waits
-       for the slot after it. If not, the other port is granted in the next cycle
+       (release 2.2)
+     - the other port is granted the next slot: its ready rises at the edge that accepts beat
+       11, and its sop beat is accepted at the next edge. The first port's ready falls at
+       the edge that accepts beat 11
+   * - the other port asks from the cycle after a port's last beat, while that port holds
+       the slot granted at its last beat (release 2.2)
+     - if a sop beat is accepted from the first port at the next edge, the other port waits
+       for the slot after that packet. If not, the other port's sop beat is accepted at the
+       third edge after the first port's beat 11
    * - software writes an entry while a packet of the same set is looked up
      - the write waits until that lookup's write-back, then lands (see Table access)
    * - software writes or reads an entry while a null packet of the same set is looked up,
