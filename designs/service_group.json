@@ -57,12 +57,12 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=malformed",
+      "+test=malformed,single_link",
       "+test=buffer",
       "+test=table,null_packets",
       "+test=pcr",
       "+test=pacer",
-      "+test=backpressure",
+      "+test=backpressure,reset_bypass",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=latency,counter_carry",

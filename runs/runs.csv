@@ -118,3 +118,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 34_release_2_1 service_group_eco,service_group,sign-off,30.1,0.0,9.1,,0,4005.9
 34_release_2_1 froghopper_tsr_eco,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
 34_release_2_1 flat,froghopper_tsr flat,final,27.5,0.0,7.4,,,
+35_test_mode_equivalence,froghopper_tsr,equivalence (v2.1 rebuilt),,,,,,

@@ -142,6 +142,7 @@ module froghopper_tsr_tb;
   logic [1:0]  s_axi_rresp;
 
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode = 0;
 
   froghopper_tsr dut (
     .clk           (clk),
@@ -227,7 +228,7 @@ module froghopper_tsr_tb;
     .s_axi_rresp   (s_axi_rresp),
     .mclk_sync     (mclk_sync),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       ({SCAN_CHAINS{1'b0}}),
     .scan_out      (scan_out)
   );
@@ -1123,6 +1124,111 @@ module froghopper_tsr_tb;
   // step each take two cycles at the least, so the run spends about 131,000 cycles on them.
   localparam int CARRY_EVENTS = 65540;
 
+  // 15. ONE LINK ALONE AND THE SLOT GIVEN BACK
+  // Each link alone sends LONE_PACKETS packets back to back, so that 159 sop beats each follow the
+  // one before at exactly 12 cycles. Group g holds streams g and g + 8 on channels of their own, so
+  // no group takes more than one hit in 96 cycles, and none reaches LONE_CAP or a full pool.
+  localparam int LONE_PACKETS = 160;
+  localparam int LONE_STREAMS = 16;
+  localparam int LONE_CAP = 6;
+
+  // what the first port offers after its second packet
+  localparam int TAIL_AT_ONCE = 0;               // its third packet at once
+  localparam int TAIL_PAUSE = 1;                 // its third packet after one idle cycle
+  localparam int TAIL_STRAY = 2;                 // a beat without sop, then its third packet
+
+  typedef struct {
+    longint cycle;
+    logic [1:0] valid;
+    logic [1:0] ready;
+    logic [1:0] sop;
+    logic [1:0] eop;
+  } link_sample_t;
+
+  link_sample_t link_trace[$];
+  bit link_trace_on = 0;
+
+  always @(posedge clk)
+    if (link_trace_on) begin
+      link_sample_t s;
+      s.cycle = cycle;
+      for (int p = 0; p < 2; p++) begin
+        s.valid[p] = ing_valid[p];
+        s.ready[p] = ing_ready[p];
+        s.sop[p] = ing_sop[p];
+        s.eop[p] = ing_eop[p];
+      end
+      link_trace.push_back(s);
+    end
+
+  function automatic link_sample_t link_at(longint t);
+    link_sample_t found;
+    found.cycle = -1;
+    found.valid = 'x;
+    found.ready = 'x;
+    found.sop = 'x;
+    found.eop = 'x;
+    foreach (link_trace[i])
+      if (link_trace[i].cycle == t)
+        found = link_trace[i];
+    return found;
+  endfunction
+
+  // First cycle from 'from' on with a beat of port p accepted, its sop and eop as asked (x: either), or -1.
+  function automatic longint next_accept(int p, longint from, logic want_sop, logic want_eop);
+    foreach (link_trace[i]) begin
+      link_sample_t s = link_trace[i];
+      if (s.cycle >= from && s.valid[p] === 1'b1 && s.ready[p] === 1'b1
+          && (want_sop === 1'bx || s.sop[p] === want_sop) && (want_eop === 1'bx || s.eop[p] === want_eop))
+        return s.cycle;
+    end
+    return -1;
+  endfunction
+
+  // First cycle from 'from' on in which port p offers a sop beat, or -1.
+  function automatic longint next_ask(int p, longint from);
+    foreach (link_trace[i])
+      if (link_trace[i].cycle >= from && link_trace[i].valid[p] === 1'b1 && link_trace[i].sop[p] === 1'b1)
+        return link_trace[i].cycle;
+    return -1;
+  endfunction
+
+  // 16. RESETS IN TEST MODE
+  // With the synchronizers bypassed, a domain's ready and valid outputs are low at every edge of its
+  // clock at which its reset is low, the first edge after the fall included.
+  int bypass_core_edges = 0;                     // edges of the current rst_n pulse
+  int bypass_axi_edges = 0;
+  int bypass_core_checked = 0;
+  int bypass_axi_checked = 0;
+
+  always @(posedge clk) begin
+    bypass_core_edges = rst_n === 1'b0 ? bypass_core_edges + 1 : 0;
+    if (test_mode && rst_n === 1'b0) begin
+      bypass_core_checked++;
+      for (int p = 0; p < 2; p++)
+        if (ing_ready[p] !== 1'b0)
+          fail($sformatf("test mode: ing%0d_ready %b at clk edge %0d after rst_n fell", p, ing_ready[p], bypass_core_edges));
+    end
+  end
+
+  always @(posedge aclk) begin
+    bypass_axi_edges = aresetn === 1'b0 ? bypass_axi_edges + 1 : 0;
+    if (test_mode && aresetn === 1'b0) begin
+      bypass_axi_checked++;
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+          || s_axi_rvalid !== 1'b0)
+        fail($sformatf("test mode: at aclk edge %0d after aresetn fell awready %b wready %b arready %b bvalid %b rvalid %b",
+                       bypass_axi_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+  end
+
+  // register interface when aresetn falls
+  localparam int BRIDGE_IDLE = 0;
+  localparam int BRIDGE_WRITE_ON_ITS_WAY = 1;
+  localparam int BRIDGE_READ_ON_ITS_WAY = 2;
+  localparam int BRIDGE_WRITE_OFFERED = 3;
+  localparam int BRIDGE_READ_OFFERED = 4;
+
   // TEST SEQUENCES
   class tsr_bench;
 
@@ -1447,11 +1553,15 @@ module froghopper_tsr_tb;
 
     task automatic test_workload();
       int packets = 480 * scale / 100;
+      int lone_packets = 240 * scale / 100;
+      int mark;
       longint earlier[GROUPS];
       longint after[GROUPS];
       longint window;
+      longint lone_window;
       longint slowest;
       real bus_figure, group_figure;
+      real lone_bus_figure, lone_group_figure;
       start_up();
       for (int i = 0; i < 2 * WORKLOAD_CHANNELS; i++)
         load_stream(BROADCAST, stim.add_stream(i % WORKLOAD_CHANNELS));
@@ -1482,11 +1592,48 @@ module froghopper_tsr_tb;
       check_equal("decisions of the slowest group", slowest, packets);
       bus_figure = real'(window) / real'(bus_packets);
       group_figure = slowest > 0 ? real'(window) / real'(slowest) : 1.0e9;
+
+      // port 0 alone
+      mark = header_log.size();
+      read_decisions(earlier);
+      for (int i = 0; i < lone_packets; i++) begin
+        int pick, index;
+        pick = stim.rng.range(0, 9);
+        index = stim.rng.range(0, 2 * WORKLOAD_CHANNELS - 1);
+        if (pick == 0)
+          send_stream(0, index, 0, 2'b11, 0, 1);
+        else if (pick == 1)
+          send_stream(0, index, 0, 2'b10, 0, 1);
+        else
+          send_stream(0, index);
+      end
+      wait_ingress_idle();
+      wait_cycles(40);
+      read_decisions(after);
+      check_equal("packets on the bus from port 0 alone", header_log.size() - mark, lone_packets);
+      for (int i = mark; i < header_log.size(); i++)
+        if (header_port_log[i] != 0)
+          fail($sformatf("header from port %0d while port 0 ran alone", header_port_log[i]));
+      lone_window = header_log.size() > mark ? header_log[header_log.size() - 1] + BEATS - header_log[mark] : 0;
+      slowest = after[0] - earlier[0];
+      for (int g = 1; g < GROUPS; g++)
+        if (after[g] - earlier[g] < slowest)
+          slowest = after[g] - earlier[g];
+      check_equal("decisions of the slowest group, port 0 alone", slowest, lone_packets);
+      lone_bus_figure = header_log.size() > mark ? real'(lone_window) / real'(header_log.size() - mark) : 1.0e9;
+      lone_group_figure = slowest > 0 ? real'(lone_window) / real'(slowest) : 1.0e9;
+
       $display("workload: %0d packets, window %0d cycles, bus %0.3f and slowest group %0.3f cycles per packet",
                packets, window, bus_figure, group_figure);
       $display("FIGURE cycles_per_packet %0.3f", bus_figure > group_figure ? bus_figure : group_figure);
+      $display("workload, one link: %0d packets, window %0d cycles, bus %0.3f and slowest group %0.3f cycles per packet",
+               lone_packets, lone_window, lone_bus_figure, lone_group_figure);
+      $display("FIGURE cycles_per_packet_one_link %0.3f",
+               lone_bus_figure > lone_group_figure ? lone_bus_figure : lone_group_figure);
       if ((bus_figure > group_figure ? bus_figure : group_figure) > 12.0)
         fail("throughput below one packet every 12 cycles");
+      if ((lone_bus_figure > lone_group_figure ? lone_bus_figure : lone_group_figure) > 12.0)
+        fail("throughput of one link alone below one packet every 12 cycles");
       drain(0);
       check_counters();
     endtask
@@ -3240,6 +3387,379 @@ module froghopper_tsr_tb;
       expect_enqueued(sent_on);
     endtask
 
+
+    // Returns 0.3 of a cycle after clk edge 'clk_edge', with 'cycle' one above it.
+    task automatic after_edge(longint clk_edge);
+      while (cycle <= clk_edge) begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+      end
+    endtask
+
+
+    // Cycle of the n-th header of port p in header_log from index 'mark' on, waiting for it.
+    task automatic wait_header(int p, int mark, int n, output longint t);
+      int waited = 0;
+      t = -1;
+      forever begin
+        int seen = 0;
+        for (int i = mark; i < header_log.size(); i++) begin
+          if (header_port_log[i] == p)
+            seen++;
+          if (header_port_log[i] == p && seen == n) begin
+            t = header_log[i];
+            return;
+          end
+        end
+        @(posedge clk);
+        #(period_ns * 0.3);
+        if (++waited > 4000) begin
+          fail($sformatf("header %0d of port %0d never accepted", n, p));
+          return;
+        end
+      end
+    endtask
+
+
+    task automatic lone_link(int port, int s[LONE_STREAMS]);
+      int mark = header_log.size();
+      int spaced = 0;
+      longint first, last;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      link_trace.delete();
+      link_trace_on = 1;
+      for (int i = 0; i < LONE_PACKETS; i++) begin
+        if (i % 23 == 22)
+          send(port, 16'(stim.rng.next()), stim.build_packet(13'(stim.rng.next()), 2'b01, 4'(stim.rng.next())));
+        else if (i % 7 == 3)
+          send_stream(port, s[i % LONE_STREAMS], 0, 2'b11, 0, 1);
+        else
+          send_stream(port, s[i % LONE_STREAMS]);
+      end
+      wait_ingress_idle();
+      link_trace_on = 0;
+
+      check_equal($sformatf("headers of link %0d alone", port), header_log.size() - mark, LONE_PACKETS);
+      if (header_log.size() - mark != LONE_PACKETS)
+        return;
+      for (int i = mark; i < header_log.size(); i++) begin
+        if (header_port_log[i] != port)
+          fail($sformatf("header from port %0d while link %0d ran alone", header_port_log[i], port));
+        if (i > mark && header_log[i] - header_log[i - 1] != BEATS)
+          fail($sformatf("link %0d alone: sop %0d accepted %0d cycles after the one before, expected %0d", port,
+                         i - mark, header_log[i] - header_log[i - 1], BEATS));
+        else if (i > mark)
+          spaced++;
+      end
+
+      // the stimulus is one saturated link
+      first = header_log[mark];
+      last = header_log[header_log.size() - 1] + BEATS - 1;
+      foreach (link_trace[k]) begin
+        if (link_trace[k].valid[1 - port] !== 1'b0)
+          fail($sformatf("port %0d offered a beat at %0d while link %0d ran alone", 1 - port, link_trace[k].cycle, port));
+        if (link_trace[k].cycle >= first && link_trace[k].cycle <= last && link_trace[k].valid[port] !== 1'b1)
+          fail($sformatf("link %0d front end paused at %0d", port, link_trace[k].cycle));
+      end
+      note($sformatf("link %0d alone: %0d sop beats at 12 cycles from the one before, %0d cycles for %0d packets",
+                     port, spaced, last + 1 - first, LONE_PACKETS));
+    endtask
+
+
+    // Port 'first' sends two packets and then the tail. Unless 'ask' is -1, the other port holds one
+    // packet back and offers its sop beat from 'ask' cycles after the first port's last beat. The sop
+    // beats that follow are expected 'other_sop' and 'first_sop' cycles after that last beat.
+    task automatic slot_case(string name, int first, int tail, int ask, int other_sop, int first_sop,
+                             int s[LONE_STREAMS]);
+      int other = 1 - first;
+      int mark = header_log.size();
+      logic [31:0] strays_before[2];
+      logic [31:0] strays;
+      longint start, t_sop, t_last, t_ask, t_other, t_next;
+      link_sample_t x;
+
+      if (tail == TAIL_STRAY)
+        for (int p = 0; p < 2; p++)
+          read_value(TOP, t_port(p, 3), strays_before[p]);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      link_trace.delete();
+      link_trace_on = 1;
+      start = cycle;
+      if (ask >= 0) begin
+        ing_hold[other] = 1;
+        send_stream(other, s[8 + other]);
+      end
+      send_stream(first, s[first]);
+      send_stream(first, s[2 + first]);
+      if (tail == TAIL_STRAY)
+        send_stray(first, 0);
+      send_stream(first, s[4 + first], tail == TAIL_PAUSE ? 1 : 0);
+
+      // the driver offers a released beat two edges later
+      wait_header(first, mark, 2, t_sop);
+      if (ask >= 0) begin
+        after_edge(t_sop + BEATS - 3 + ask);
+        ing_hold[other] = 0;
+      end
+      wait_ingress_idle();
+      wait_cycles(4);
+      link_trace_on = 0;
+      if (t_sop < 0)
+        return;
+
+      t_last = next_accept(first, t_sop + 1, 1'b0, 1'b1);
+      if (t_last - t_sop != BEATS - 1) begin
+        fail($sformatf("%s: beat 11 of port %0d at %0d, %0d cycles after its sop", name, first, t_last, t_last - t_sop));
+        return;
+      end
+      if (ask >= 0) begin
+        t_ask = next_ask(other, start);
+        if (t_ask != t_last + ask)
+          fail($sformatf("%s: port %0d asked %0d cycles after the last beat of port %0d, not %0d, so the case was not exercised",
+                         name, other, t_ask - t_last, first, ask));
+        t_other = next_accept(other, start, 1'b1, 1'bx);
+        if (t_other - t_last != other_sop)
+          fail($sformatf("%s: sop of port %0d accepted %0d cycles after the last beat of port %0d, expected %0d", name,
+                         other, t_other - t_last, first, other_sop));
+      end
+      t_next = next_accept(first, t_last + 1, 1'b1, 1'bx);
+      if (t_next - t_last != first_sop)
+        fail($sformatf("%s: next sop of port %0d accepted %0d cycles after its last beat, expected %0d", name, first,
+                       t_next - t_last, first_sop));
+
+      if (ask == 0 && link_at(t_last + 1).ready[first] !== 1'b0)
+        fail($sformatf("%s: ing%0d_ready still high after its last beat", name, first));
+      if (tail == TAIL_PAUSE) begin
+        x = link_at(t_last + 1);
+        if (x.valid[first] !== 1'b0)
+          fail($sformatf("%s: front end of port %0d did not pause", name, first));
+        if (x.ready[first] !== 1'b1)
+          fail($sformatf("%s: ing%0d_ready low in the cycle after its last beat, with the other port idle then", name, first));
+        x = link_at(t_last + 2);
+        if (x.ready[first] !== 1'b0)
+          fail($sformatf("%s: ing%0d_ready high two cycles after its last beat, no sop beat taken", name, first));
+        if (x.valid[first] !== 1'b1 || x.sop[first] !== 1'b1)
+          fail($sformatf("%s: port %0d did not ask again two cycles after its last beat", name, first));
+      end
+      if (tail == TAIL_STRAY) begin
+        x = link_at(t_last + 1);
+        if (x.valid[first] !== 1'b1 || x.ready[first] !== 1'b1 || x.sop[first] !== 1'b0)
+          fail($sformatf("%s: the beat without sop was not accepted in the cycle after the last beat", name));
+        if (link_at(t_last + 2).ready[first] !== 1'b0)
+          fail($sformatf("%s: ing%0d_ready high after the stray beat", name, first));
+        for (int p = 0; p < 2; p++) begin
+          read_value(TOP, t_port(p, 3), strays);
+          check_equal($sformatf("%s: PORT%0d_STRAY_BEATS added", name, p), strays - strays_before[p], p == first);
+        end
+      end
+      for (int i = mark + 1; i < header_log.size(); i++)
+        if (header_log[i] - header_log[i - 1] < BEATS)
+          fail($sformatf("%s: sop beats %0d cycles apart", name, header_log[i] - header_log[i - 1]));
+      note($sformatf("%s, port %0d first: last beat at %0d, other sop +%0d, next sop +%0d", name, first, t_last,
+                     ask >= 0 ? t_other - t_last : 0, t_next - t_last));
+      wait_cycles(100);
+    endtask
+
+
+    task automatic test_single_link();
+      int s[LONE_STREAMS];
+      start_up();
+      for (int i = 0; i < LONE_STREAMS; i++) begin
+        s[i] = stim.add_stream(i);
+        load_stream(i % GROUPS, s[i]);
+      end
+      open_pacing();
+      for (int c = 0; c < LONE_STREAMS; c++)
+        set_cap(BROADCAST, c, LONE_CAP);
+      wait_cycles(3 * mclk_period);
+
+      lone_link(0, s);
+      lone_link(1, s);
+
+      for (int first = 0; first < 2; first++) begin
+        slot_case("other port asks at beat 11", first, TAIL_AT_ONCE, 0, 1, BEATS + 1, s);
+        slot_case("other port asks after beat 11, first continues", first, TAIL_AT_ONCE, 1, BEATS + 1, 1, s);
+        slot_case("other port asks after beat 11, first pauses", first, TAIL_PAUSE, 1, 3, BEATS + 3, s);
+        slot_case("stray beat after beat 11, other port idle", first, TAIL_STRAY, -1, 0, 3, s);
+        slot_case("stray beat after beat 11, other port asks", first, TAIL_STRAY, 1, 3, BEATS + 3, s);
+      end
+
+      drain(0);
+      for (int g = 0; g < GROUPS; g++) begin
+        read_expect(g, G_DROP_CAP, 0);
+        read_expect(g, G_DROP_FULL, 0);
+      end
+      check_counters();
+    endtask
+
+
+    // A core reset while port 'port' is inside a packet and the other port waits with its sop beat.
+    task automatic bypass_core_reset(int port, int s[8]);
+      int waited = 0;
+      int beat;
+      for (int i = 0; i < 6; i++) begin
+        send_stream(0, s[i % 8], 0, 2'b11, 0, 1);
+        send_stream(1, s[(i + 3) % 8]);
+      end
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        waited++;
+      end while (waited < 1000 && !(port_inside[port] && port_beat[port] >= 5 && !port_inside[1 - port]
+                                    && ing_valid[1 - port] && ing_sop[1 - port]));
+      if (ing_ready[port] !== 1'b1 || !port_inside[port])
+        fail($sformatf("test mode: port %0d not inside a packet at the fall, so the case was not exercised", port));
+      beat = port_beat[port];
+      rst_n = 0;
+      wait_cycles(2);
+      flush_ingress();
+      wait_cycles(18);
+      #(period_ns * 0.4);
+      rst_n = 1;
+      wait_tables_cleared();
+      for (int i = 0; i < 8; i++)
+        load_stream(BROADCAST, s[i]);
+      open_pacing();
+      note($sformatf("test mode: rst_n fell with port %0d at beat %0d and port %0d waiting", port, beat, 1 - port));
+    endtask
+
+
+    task automatic bypass_axi_reset(string name, int kind);
+      int id = -1;
+      longint mark;
+      logic [4:0] at_fall;
+      logic [4:0] needed;
+      int checked;
+      int queued;
+      logic [31:0] value;
+      logic [1:0] resp;
+
+      @(posedge aclk);
+      #(period_ns * 0.3);
+      case (kind)
+        BRIDGE_WRITE_ON_ITS_WAY: begin
+          mark = last_aw_accept;
+          id = axi_submit(AXI_WRITE, reg_addr(7, G_SCRATCH), 32'h0707_7E57, 4'hF);
+          while (last_aw_accept == mark)
+            @(posedge aclk);
+          #(period_ns * 0.3);
+        end
+        BRIDGE_READ_ON_ITS_WAY: begin
+          mark = last_ar_accept;
+          id = axi_submit(AXI_READ, reg_addr(7, G_SCRATCH), 0, 0);
+          while (last_ar_accept == mark)
+            @(posedge aclk);
+          #(period_ns * 0.3);
+        end
+        BRIDGE_WRITE_OFFERED, BRIDGE_READ_OFFERED: begin
+          axi_hold_responses = 1;
+          id = axi_submit(kind == BRIDGE_WRITE_OFFERED ? AXI_WRITE : AXI_READ, reg_addr(3, G_SCRATCH), 32'h0303_0303, 4'hF);
+          if (kind == BRIDGE_WRITE_OFFERED)
+            wait (s_axi_bvalid === 1'b1);
+          else
+            wait (s_axi_rvalid === 1'b1);
+          @(posedge aclk);
+          #(period_ns * 0.3);
+        end
+        default: ;
+      endcase
+
+      // awready, wready, arready, bvalid, rvalid
+      at_fall = {s_axi_awready === 1'b1, s_axi_wready === 1'b1, s_axi_arready === 1'b1, s_axi_bvalid === 1'b1,
+                s_axi_rvalid === 1'b1};
+      case (kind)
+        BRIDGE_IDLE: needed = 5'b11100;
+        BRIDGE_WRITE_OFFERED: needed = 5'b00010;
+        BRIDGE_READ_OFFERED: needed = 5'b00001;
+        default: needed = 5'b00000;
+      endcase
+      if ((at_fall & needed) != needed)
+        fail($sformatf("test mode, %s: outputs %b before the fall, expected %b high, so the case was not exercised",
+                       name, at_fall, needed));
+      queued = ing_queued[0] + ing_queued[1];
+      checked = bypass_axi_checked;
+      aresetn = 0;
+      wait_cycles(20);
+      #(period_ns * 0.3);
+      aresetn = 1;
+      axi_hold_responses = 0;
+      if (bypass_axi_checked - checked < 9)
+        fail($sformatf("test mode, %s: %0d aclk edges checked in aresetn", name, bypass_axi_checked - checked));
+      if (id >= 0)
+        wait (axi_completed > id);
+
+      // the bridge is whole again
+      axi_write(reg_addr(0, G_SCRATCH), 32'hB0B0_0000 + kind, resp);
+      if (resp !== OKAY)
+        fail($sformatf("test mode, %s: first write after aresetn answered %b", name, resp));
+      read_expect(0, G_SCRATCH, 32'hB0B0_0000 + kind);
+      if (kind == BRIDGE_WRITE_ON_ITS_WAY) begin
+        read_value(7, G_SCRATCH, value);
+        if (value !== 32'h0707_7E57 && value !== 32'h0707_0000)
+          fail($sformatf("test mode, %s: SCRATCH of group 7 reads %h", name, value));
+      end
+      note($sformatf("test mode, %s: outputs %b before aresetn fell, checked at %0d aclk edges, %0d beats queued at ingress",
+                     name, at_fall, bypass_axi_checked - checked, queued));
+    endtask
+
+
+    task automatic send_mixed(int packets, int s[8]);
+      for (int i = 0; i < packets; i++)
+        send_stream(i % 2, s[stim.rng.range(0, 7)], stim.rng.range(0, 6), stim.rng.chance(30) ? 2'b11 : 2'b01, 0, 1);
+    endtask
+
+
+    task automatic test_reset_bypass();
+      int s[8];
+      int checked;
+      test_mode = 1;
+      start_up();
+      for (int c = 0; c < 8; c++) begin
+        s[c] = stim.add_stream(c);
+        load_stream(BROADCAST, s[c]);
+      end
+      open_pacing();
+      wait_cycles(2 * mclk_period);
+
+      // rst_n alone, a packet on its way on each link
+      checked = bypass_core_checked;
+      bypass_core_reset(0, s);
+      bypass_core_reset(1, s);
+      if (bypass_core_checked - checked < 36)
+        fail($sformatf("test mode: %0d clk edges checked in rst_n", bypass_core_checked - checked));
+      send_mixed(40, s);
+      wait_ingress_idle();
+      drain(0);
+      check_counters();
+
+      // aresetn alone, with traffic running
+      write_expect(7, G_SCRATCH, 32'h0707_0000);
+      send_mixed(150, s);
+      bypass_axi_reset("interface idle", BRIDGE_IDLE);
+      bypass_axi_reset("write address taken, response not yet", BRIDGE_WRITE_ON_ITS_WAY);
+      bypass_axi_reset("read on its way", BRIDGE_READ_ON_ITS_WAY);
+      bypass_axi_reset("write response offered", BRIDGE_WRITE_OFFERED);
+      bypass_axi_reset("read response offered", BRIDGE_READ_OFFERED);
+      wait_ingress_idle();
+      drain(0);
+      check_counters();
+
+      // functional mode again, with traffic
+      @(posedge clk);
+      #(period_ns * 0.3);
+      test_mode = 0;
+      start_up();
+      for (int c = 0; c < 8; c++)
+        load_stream(BROADCAST, s[c]);
+      open_pacing();
+      send_mixed(60, s);
+      wait_ingress_idle();
+      drain(0);
+      check_counters();
+    endtask
+
   endclass
 
   tsr_bench bench;
@@ -3278,6 +3798,7 @@ module froghopper_tsr_tb;
     check_latency = 0;
     ing_hold[0] = 0;
     ing_hold[1] = 0;
+    test_mode = 0;
     for (int g = 0; g < GROUPS; g++) begin
       eg_ready_percent[g] = 100;
       eg_stall[g] = 0;
@@ -3333,6 +3854,8 @@ module froghopper_tsr_tb;
         "enqueue_count": bench.test_enqueue_count();
         "counter_carry": bench.test_counter_carry();
         "null_packets": bench.test_null_packets();
+        "single_link": bench.test_single_link();
+        "reset_bypass": bench.test_reset_bypass();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (tests.size() > 1)
