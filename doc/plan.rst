@@ -36,7 +36,8 @@ Top units
      - beat register, framing, sync check, tag and PID, arrival stamp, port counters
    * - ``ingress_merge``
      - packet-by-packet round robin, granted before acceptance, one sop every 12 cycles
-       at most, hash
+       at most, hash. A port asks again at its last beat, so a lone link loses no cycle
+       between packets, and a slot that finds no sop beat is given back
    * - ``master_time``
      - 32-bit count of ``mclk_sync`` rising edges
    * - ``bus_spine``
@@ -290,7 +291,13 @@ A few groups of clock pins run ahead of the registers' mean on purpose, so that 
 their inputs needs fewer buffers. Every offset is given at FF, where hold binds, and scales
 with the tree's delay at SS. Each is built after the tree by feeding the pins' leaf from a
 buffer further up the tree, found by query (``flow/lib/clocked.tcl``), so the offset that is
-reached is a whole number of tree stages and comes out below the figure aimed at.
+reached is a whole number of tree stages and comes out below the figure aimed at, unless the
+tree's top is reached first. A stage near the top is slow at SS: in release 2.2's first
+layout, banks 0 to 2 climbed four levels and ran 30 ps ahead at FF but 61 ps at SS, over the
+5% of the period that the clock tree check allows. The script therefore takes a macro's leaf
+back one level at a time while its lead at SS, estimated before routing, is over 30 ps. The
+estimate read up to 15 ps below the routed figure, which is what the 30 ps leaves room for
+(run 36).
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +307,8 @@ reached is a whole number of tree stages and comes out below the figure aimed at
      - reached at FF / SS (run 19)
      - why
    * - the six SRAMs' ``clk``
-     - 40 ps
-     - 6 to 18 / 22 to 38 ps
+     - 40 ps, at most 30 ps at SS before routing
+     - 6 to 18 / 22 to 38 ps; 3 to 13 / 11 to 32 ps in run 36
      - the table's write data through short muxes against 50 ps of hold
    * - the group's bus and ring capture registers
      - 30 ps
@@ -616,117 +623,32 @@ output loaded, each spare flop's clock, and the reach.
 Release 2.1 ECO
 ~~~~~~~~~~~~~~~
 
-Release 2.1 makes every group treat a null packet (PID 0x1FFF) as a miss that no counter
-counts (Froghopper-TSR interface, Null packets). It is the first fix made on the spares, in the
-metal layers of release 2.0's routed partition. The top's layout stays release 2.0's.
+Release 2.1 made every group treat a null packet (PID 0x1FFF) as a miss that no counter
+counts (Froghopper-TSR interface, Null packets), as the first fix on the spares, in the metal
+layers of release 2.0's routed partition. Its patches, ECO stage and configurations stay in
+``eco/`` and ``signoff/*_eco.toml`` and run at commit f009de6 (tag ``v2.1``). Release 2.2 has
+the change in its RTL and is laid out again, so its spares are all free.
 
-The RTL patch changes the next state of two registers and adds none:
+Two facts from that ECO hold for any later one:
 
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - release 2.0
-     - release 2.1
-   * - ``u_table.hit_7`` (cycle 7)
-     - header and a way hits
-     - and the PID in ``u_table.data_6[84:72]`` is not 0x1FFF
-   * - ``u_manager.miss_event`` (cycle 8)
-     - header and no hit
-     - and the PID in ``u_table.data_7[84:72]`` is not 0x1FFF
-
-With ``hit_7`` low a null packet takes no slot and no cap count, and its entry is not written
-back, because all of that already follows the hit. Only the miss count needs a term of its own.
-No flop is needed, since ``data_7`` holds the PID one cycle after ``data_6``.
-
-In the netlist every register's D pin takes the next state and its ``QN`` pin gives the
-inverted state (``SDFHx1`` has no true output). Each change is then one 13-input AND of the
-inverted PID bits and a gate at the register's D pin:
-
-- six NOR2 on pairs of ``QN`` nets (AND of two bits), three NAND2 on pairs of those, two NOR2
-  joining them (AND of eight and of five bits, the fifth being bit 84's ``QN`` net), one NAND2
-  (not null), and an AO22 used as AND2 of the old D net and not null, whose output takes the
-  D pin.
-- The groups' tie cells are low, so the complex gates serve as two-input gates as follows.
+- Every register's ``QN`` pin gives the inverted state (``SDFHx1`` has no true output), so a
+  compare of register bits is a NOR tree.
+- The groups' tie cells are low, so the complex gates serve as two-input gates.
   ``AOI22x1`` = !(A1 A2 + B1 B2) is a NOR2 with A1 and A2 on one input and B1 and B2 on the
   other, or a NAND2 on A1 and A2 with B1 and B2 left tied. ``OAI22x1`` = !((A1 + A2)(B1 + B2))
   is a NOR2 with A1 and B1 on one input and A2 and B2 on the other, or a NAND2 on A1 and B1 with
   A2 and B2 left tied. ``AO22x1`` is an AND2 on A1 and A2 with B1 and B2 left tied.
 
-That is 13 gates a register, 8 of them NOR-like and 4 NAND-like, while a group offers 4 and 4
-(two NOR2, two NAND2, the AOI22 and the OAI22, each complex gate counted once) and one AO22.
-Each register's tree therefore takes parts of two groups or more. The ECO stage picks each
-gate's spare by kind, in the order of the tree, the ``hit_7`` tree first: a gate on the PID
-registers goes to the free spare nearest to the pins of its two input nets, every later gate to
-the one nearest to its inputs plus its register, and a complex gate counts 2 um more than a
-plain one, so that plain gates go first. The nearest groups are ``spare_g36`` beside the
-``data_6`` PID bits (x 5 to 8 um, y 70 to 76 um), ``spare_g26`` and ``spare_g20`` beside the
-``data_7`` bits (x 29 to 33 um, y 66 to 76 um), and ``spare_g02`` beside ``miss_event`` (24.5,
-49.7 um). ``hit_7`` sits at (28.4, 58.6 um), about 36 um from the ``data_6`` bits, which the
-plan's reach of 30 um between a register and its nearest group does not promise for a fix
-whose source and destination lie apart.
-
-Timing and hold, from release 2.0's final partition at SS and FF (run 29's layout):
-
-- ``hit_7`` D has +250.9 ps of setup and +53.5 ps of hold, and ``miss_event`` D +389.9 and
-  +56.0 ps. The new path is five gates and up to about 60 um of wire, about 150 ps at SS. The
-  old path gains one AO22 and its wire, about 40 ps.
-- The new paths start at a register and pass five gates, so their hold exceeds 100 ps at FF.
-  Hold repair, if needed, may use spare buffers only.
-- The extra load on each ``QN`` net (one gate input, up to 10 um of wire) slows the existing
-  compare and ``data_7`` paths by a few ps.
-
-Scan and clock: no flop is taken, so no chain or clock pin changes, and the scan shift
-simulation runs unchanged on the ECO's netlist. Review case 44 (a spare flop taken into a chain)
-stays open. Equivalence: the sign-off compares the ECO's final netlist with the patched RTL
-resynthesized (``equiv``) and with the patched RTL (``rtl``). Both registers keep their names,
-so the proofs compare them point by point.
-
-Layout. The router moves neighbouring wires when it routes a change on a routed database, so
-the stage routes only the changed nets and holds every other wire as it is:
-
-1. the edits are made on release 2.0's final database (``6_final``), and the taken spares and
-   their tie nets lose ``dont_touch`` for it. Every net whose pins changed is to be routed
-   again: the new nets, the old D nets, the ``QN`` nets that gain a load and the tie nets of the
-   taken spares;
-2. a scratch copy of that layout is written with every other net turned into a special net,
-   its wires kept as fixed shapes, so that the router treats them as obstacles;
-3. the router routes the changed nets alone in the scratch copy, globally and then in detail,
-   starting from their old wires, which it mostly keeps. It stops when its count of violations
-   falls too slowly, so up to four rounds are run, each from the wiring of the one before, and
-   a held net that a violation names is routed again with the changed ones in the next round;
-4. the changed nets' wiring is spliced into the edited layout, which becomes the ECO's filled
-   database (``6_1_fill``) with ``dont_touch`` set again on the spares that were not taken and
-   their tie nets, and the flow's final stage, extraction, GDS and views follow as for release
-   2.0. The top's database is release 2.0's, and its GDS takes in the new partition.
-
-No cell is added, removed, moved or resized, and fill and taps stay. Only the metal and via
-layers that the new wires use may differ from release 2.0's GDS. An own check compares the two
-partition GDS layer by layer, fails if any layer below M1 or above the partition's top routing
-layer differs, or if nothing differs at all, and lists the metal and via masks that do
-(``make mask-diff``, whose layer names come from the kit's layer properties). It also fails on a
-changed cell and on a moved cell or SRAM, and counts a metal or via layer as a mask only where
-its drawn geometry differs. ``make check-spares-eco`` holds the spares taken in the layout
-against the stage's list (name, kind, group, use and output net, in a file that names its
-generator), every other spare to release 2.0's rules with its ``dont_touch`` read from the final
-database, and reports the free kinds and the reach left. Both are seen to fail on the bad inputs
-of ``make test-mask-diff`` and ``make test-checks``.
-
-At the top nothing is laid out again, but everything that reads the partition is run again
-with the ECO's views and netlist: the top's sign-off (gate-level bench, timing, DRC and LVS of
-the merged GDS), flat timing over all eight instances in both modes at SS and FF, and the own
-checks.
+The router moves neighbouring wires when it routes a change on a routed database, so that
+stage routed only the changed nets, with every other wire held as a fixed shape, in rounds
+from the last wiring, and spliced their wiring into the edited layout.
 
 What the first fix took
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1's fix took 26 spares from five groups (run 32): 16 gates used as NOR2, 8 as NAND2
 and 2 AO22 as AND2, with no flop, buffer, inverter or XOR2. Groups 19, 20, 26 and 36 gave all
-four of their NOR-capable cells and both NAND2, groups 26 and 02 their AO22. The registers at the
-west edge (the bus register and the table's ``data_6``) now lie up to 36.3 um from a free NOR2,
-NAND2, AOI22 or OAI22, beyond the reach, while every register keeps a free spare flop within
-23.9 um and a free inverter, buffer, XOR2 and AO22 within 26.5 um (``make check-spares-eco``,
-run 33). The plan had sized a group for
+four of their NOR-capable cells and both NAND2, groups 26 and 02 their AO22. The plan had sized a group for
 a control fix of one flop and a few gates, and expected a wide change to need several groups of
 one unit. This change is a wide compare twice over, and what bound it were two things the plan
 did not weigh:
@@ -794,6 +716,16 @@ RTL changes after freeze:
      - release 1.2's change and its review cases 34 to 38 stand for the next tape-out, whose
        base is laid out anew. The ECO left setup at +12.3 ps against +21.4 ps, a count three
        cycles old and no spare cells (release 1.2's open items)
+   * - release 2.1
+     - null packets (PID 0x1FFF) are a miss in every group that no counter counts (patch on
+       release 2.0, applied to a copy; release 2.0's RTL is unchanged)
+     - requested as a metal-only change on release 2.0, the first fix on its spares
+   * - release 2.2
+     - release 2.1's change folded into the RTL, the model and the bench. A port asks for its
+       next bus slot at its last beat as well, keeps ready high when the other port does not
+       ask, and the merge gives a slot back when no sop beat comes
+     - a lone saturated link got a slot every 13 cycles against the requirement of one packet
+       per 12 cycles
 
 Sign-off
 --------

@@ -373,14 +373,17 @@ proc advance_clock_pins {insts pin clock offset name} {
         }
         set through [expr {$through / [llength $group]}]
         set above [[$leaf_driver findITerm A] getNet]
+        set climbed [list $above]
         set levels 1
         while {1} {
             set driver [net_driver $above]
             if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
             if {[early_arrival [$driver getInst] Y] + $through <= $target} break
             set above [[[$driver getInst] findITerm A] getNet]
+            lappend climbed $above
             incr levels
         }
+        dict set ::clock_climbed ${name}_$index $climbed
         set buffer [odb::dbInst_create [block] [$leaf_driver getMaster] ${name}_$index]
         set fed [odb::dbNet_create [block] ${name}_net_$index]
         [$buffer findITerm A] connect $above
@@ -399,6 +402,39 @@ proc advance_clock_pins {insts pin clock offset name} {
     puts "clock: $name, [llength $insts] pins on $index new leaves ([join [lmap {levels count} $moved {
         string cat "$count $levels levels up"
     }] {, }]), $kept behind clock gates kept"
+}
+
+# A stage of the tree is slower at SS than at FF, so a pin moved ahead at FF can lead the mean
+# at SS by more than the clock tree check allows. Each such pin's new leaf is fed one level
+# lower, again until every pin is within the most or back at its first level.
+proc limit_clock_lead {insts pin clock name most} {
+    set lowered 0
+    while {1} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $clock slow]
+        set stepped 0
+        foreach inst $insts {
+            set arrival [get_property [[sta::find_instance [$inst getName]] find_pin $pin] arrival_max_rise]
+            if {$mean - $arrival <= $most} continue
+            set buffer [[net_driver [[$inst findITerm $pin] getNet]] getInst]
+            if {![dict exists $::clock_climbed [$buffer getName]]} continue
+            set climbed [dict get $::clock_climbed [$buffer getName]]
+            if {[llength $climbed] < 2} continue
+            set climbed [lrange $climbed 0 end-1]
+            dict set ::clock_climbed [$buffer getName] $climbed
+            set iterm [$buffer findITerm A]
+            $iterm disconnect
+            $iterm connect [lindex $climbed end]
+            incr stepped
+        }
+        if {$stepped == 0} break
+        incr lowered $stepped
+    }
+    puts "clock: $name, $lowered levels taken back for a lead of over $most ps at SS"
+    foreach inst $insts {
+        set arrival [get_property [[sta::find_instance [$inst getName]] find_pin $pin] arrival_max_rise]
+        puts [format "clock: %s %.1f ps ahead of the mean %.1f at SS" [$inst getName] [expr {$mean - $arrival}] $mean]
+    }
 }
 
 # The pins' earliest arrival at FF against the registers' mean, in ps, each alone or as a

@@ -6,6 +6,9 @@ set max_clock_skew 30           ;# ps
 set setup_margin 10              ;# ps
 set hold_margin 10               ;# ps, for the top's flat timing, which reads block hold 4 to 6 ps worse
 set macro_clock_offset 40        ;# ps at FF, ahead of the registers' mean
+# A level up can put a macro 61 ps ahead at SS for 30 ps at FF, where the clock tree check
+# allows 48.8 ps (run 36).
+set macro_clock_most 30          ;# ps at SS, estimated before routing, which read up to 15 ps low
 set capture_clock_offset 30      ;# ps at FF, bus and ring capture registers
 
 load_clocked_stage 3_place
@@ -36,6 +39,8 @@ estimate_parasitics -placement
 # follow the finished tree.
 set macros [instances_of fakeram*]
 advance_clock_pins $macros clk clk $macro_clock_offset macro_clock
+read_clocked_constraints
+limit_clock_lead $macros clk clk macro_clock $macro_clock_most
 set capture [port_capture_registers {bus_* ring_in_flit*}]
 advance_clock_pins $capture CLK clk $capture_clock_offset capture_clock
 restitch_scan_chains [chain_flops] clk $scan_chains $scan_in_format $scan_out_format
