@@ -10,26 +10,23 @@ checksums in ``build/handoff/manifest.txt``. ``make handoff-service_group`` and 
 handoff-froghopper_tsr`` do one level. The target fails on the first view that is missing or
 does not read back.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is a metal-only ECO on release 2.0's partition (Froghopper-TSR release notes,
-Release 2.1). ``make handoff`` first hands off release 2.0 in ``build/handoff`` and then release
-2.1 in ``build/eco/build/handoff``, from the ECO's build folder, with the same views, targets and
-read-backs. Of release 2.1's views:
-
-- the partition's GDS, netlists, SPEF and timing views are the ECO's, and its abstract has
-  release 2.0's pins and outline (the power pins come first in the file, since the ECO's
-  database was read back from its DEF);
-- the partition's spare list marks each spare ``free`` or ``taken``, with the net that a taken
-  spare drives, so the next fix starts from it;
-- the top's GDS merges the ECO's partition, and the top's netlists, abstract, SPEF and SDC are
-  release 2.0's, its timing views written again with the ECO's groups.
+Release 2.2 is laid out again from its RTL, which holds release 2.1's change (null packets) and
+a lone link's bus rate of one packet in 12 cycles (Froghopper-TSR release notes, Release 2.2).
+``make handoff`` hands off this one chip in ``build/handoff``, with the views, targets and
+read-backs below. The outlines of both levels are release 2.0's. The pins keep their edges and
+layers, but the pin placer spreads them along each edge from the new netlist, so most of them
+move: 239 of the partition's 367 (its ring pins, which are placed by script, stay) and 858 of
+the top's 1,077 (run 36). Every other view changes with the new layout, the spare lists
+included: all spares are free again, and the top has a sixth coverage group. Release 2.1's views are built from its commit f009de6 (tag
+``v2.1``), where this section of the notes gives them.
 
 Release 2.0
 -----------
 
-Release 2.0 hands off one chip again, built from the RTL with ``PCR_OFFSET`` and the spare
+Release 2.0 handed off one chip again, built from the RTL with ``PCR_OFFSET`` and the spare
 cells: every view below for each level, and for each level also
 ``build/handoff/LEVEL/LEVEL.spares.tsv``, the list of its spare cells (name, group, kind, cell,
 place in um, orientation, clock net of each spare flop, and from release 2.1 whether it is free

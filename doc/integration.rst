@@ -668,7 +668,7 @@ Spare cells
 -----------
 
 From release 2.0 both levels carry spare cells for metal-only fixes: 37 groups in each service group
-and 25 at the top, each of two ``INVx2``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two
+and 26 at the top from release 2.2 (25 before), each of two ``INVx2``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two
 ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``, two ``SDFHx1`` and
 two ``TIELOx1``, all LVT (Froghopper-TSR plan, section Spare cells). ``make handoff`` lists
 every spare of each level, with its group, kind, cell, place and clock net, in
@@ -691,28 +691,32 @@ as follows:
 Null packets (release 2.1)
 --------------------------
 
-Release 2.1 changes what software sees and nothing else: a null packet (PID 0x1FFF) is a miss in
-every group whatever the table holds, takes no slot, leaves its entry as it was and is counted in
-no group counter, ``DROP_MISS`` included (Froghopper-TSR interface, section Null packets). The
-top still counts nulls in ``PORTn_PACKETS``, so software that checks a group's decisions against
-the port counters must leave them out. At the ports nothing changes: pins, their order and
-shapes, the outline, the port budgets, the bus, the header latency and the clock tree are
-release 2.0's, and the top's layout is release 2.0's to the byte, so the chip needs no change
-beyond taking the new views.
+From release 2.1 a null packet (PID 0x1FFF) is a miss in every group whatever the table holds,
+takes no slot, leaves its entry as it was and is counted in no group counter, ``DROP_MISS``
+included (Froghopper-TSR interface, section Null packets). The top still counts nulls in
+``PORTn_PACKETS``, so software that checks a group's decisions against the port counters must
+leave them out. Release 2.1 made the change as a metal-only ECO on release 2.0's spare cells
+(commit f009de6, tag ``v2.1``). From release 2.2 it is in the RTL and laid out with the rest, so
+every spare is free again.
 
-The change is a metal-only ECO on release 2.0's partition, made from 26 of its spare cells, and
-every instance of the partition carries it. Its views differ from release 2.0's as follows:
+Lone link (release 2.2)
+-----------------------
 
-- GDS: the drawn geometry of 10 metal and via masks (M2 to M6, V1 to V5); no layer below M1,
-  no cell and no placement (``make mask-diff``, run 33). The top's merged GDS takes in the new
-  partition, and its own shapes are release 2.0's.
-- Netlist and SPEF: 26 spares are now logic, 67 nets are rerouted; the hand-off's spare list
-  marks each spare free or taken, with its output net, so the next fix starts from it. The
-  taken spares are no longer ``dont_touch``, the others still are.
-- Abstract: the same pins and outline (the sign-off's ``frozen`` check, ``pins`` and
-  ``pin_order``).
-- Timing views: written again from the ECO's layout. The partition's sign-off reads +30.1 ps of
-  setup at SS and +9.1 ps of hold at FF, and the top's +94.3 and +10.3 ps, as in release 2.0;
-  flat timing reads +27.5 ps and +7.4 ps, the hold on a top path whose budget reference moved
-  (Froghopper-TSR release notes, Release 2.1).
+From release 2.2 a port also asks for the next bus slot when it accepts beat 11 of a packet with
+eop. If the other port does not ask in that cycle, ``ingN_ready`` stays high for one more cycle,
+so a front end that offers its next sop beat at once gets one packet in 12 cycles on one link
+alone, as with both links busy (13 before). A front end sees the difference only there:
 
+- ready can be high in the cycle after a last beat. A sop beat offered then is accepted, and a
+  beat without sop is a stray beat, as between packets.
+- If no sop beat comes in that cycle, the slot is given back, and a sop beat that the other port
+  offers from that cycle is accepted one cycle later than before (Froghopper-TSR interface,
+  section Acceptance and the shared bus, and the two contention rows of release 2.2).
+
+Pins keep their edges and layers but move along them with the new netlist, at both levels
+(Hand-off to chip integration, Release 2.2), so the chip's wiring to the top must follow the new
+abstract. Budgets, the header latency and the clock structure are release 2.0's.
+
+The netlist's behaviour with ``test_mode`` high is now proved with the rest: the sign-off's
+equivalence checks hold ``scan_en`` low alone, and a bench run checks at the ports that the
+resets act from the first edge with the synchronizers bypassed.

@@ -555,13 +555,13 @@ SLVT share.
      - 28
      - 9
      - 592
-     - 2.6% (592 of 22,823, run 29)
+     - 2.6% (592 of 22,751, run 36)
      - 30 um
    * - ``froghopper_tsr``
      - 20
-     - 5
-     - 400
-     - 3.0% (400 of 13,235, run 29)
+     - 6
+     - 416
+     - 3.1% (416 of 13,297, run 36)
      - 60 um
 
 We started from 2.5% of release 1.1's cells (22,277 in the partition, 12,494 at the top), which
@@ -574,7 +574,8 @@ data: every unit of 50 registers or more gets two at least, so that a two-bit fi
 flops, the ring stop and the buffer manager get enough for a seven-bit fix within reach, and
 each tap of the spine gets one. Coverage groups then go to the registers farthest from any
 group until every register is within reach. The figures above are the fewest that meet the
-reach with 2 um kept for the moves of the clock tree and repair.
+reach with 2 um kept for the moves of the clock tree and repair. Release 2.2's top needed a
+sixth, where one tap register lay 0.2 um beyond the reach after five (run 36).
 
 - Placement: the insertion script (``flow/lib/spares.tcl``) runs at the end of detailed
   placement, after global placement, scan stitching and repair, with every other cell locked,

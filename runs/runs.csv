@@ -119,3 +119,7 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 34_release_2_1 froghopper_tsr_eco,froghopper_tsr,sign-off,94.3,0.0,10.1,,0,1919.1
 34_release_2_1 flat,froghopper_tsr flat,final,27.5,0.0,7.4,,,
 35_test_mode_equivalence,froghopper_tsr,equivalence (v2.1 rebuilt),,,,,,
+36_release_2_2 first layout service_group,service_group,sign-off,31.4,0.0,8.3,,0,3990.7
+36_release_2_2 service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
+36_release_2_2 froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
+36_release_2_2 flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,
