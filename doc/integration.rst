@@ -539,7 +539,7 @@ below is the worst of any path through that port group's pins in the eight insta
 Timing results
 --------------
 
-.. list-table:: Sign-off slack in ps (run 29)
+.. list-table:: Sign-off slack in ps (run 36)
    :header-rows: 1
 
    * - level
@@ -549,19 +549,19 @@ Timing results
      - shift setup, SS
      - shift hold, FF
    * - ``service_group``
-     - +30.1
-     - +27.5
+     - +31.5
+     - +28.5
      - +9.0
-     - +6,248.9
+     - +6,241.9
      - +9.0
    * - ``froghopper_tsr``
-     - +94.3
-     - +11.5
-     - +10.3
-     - +6,567.7
-     - +10.3
+     - +65.7
+     - +8.0
+     - +8.3
+     - +6,553.5
+     - +8.3
 
-.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 29)
+.. list-table:: Flat timing over both levels, on the sign-off's extraction (run 36)
    :header-rows: 1
 
    * - mode
@@ -572,34 +572,34 @@ Timing results
      - ``aclk`` at the bridge less ``clk`` at the ring master
    * - ``func``
      - SS
-     - +27.5
-     - +12.9
+     - +26.9
+     - +8.9
      - 0
-     - +28.3
+     - +32.0
    * - ``func``
      - FF
-     - +289.8
-     - +9.1
+     - +260.5
+     - +4.4
      - 0
-     - -13.6
+     - -13.9
    * - ``shift``
      - SS
-     - +6,556.2
-     - +17.2
+     - +6,524.7
+     - +25.3
      - 0
-     - +28.3
+     - +32.0
    * - ``shift``
      - FF
-     - +6,754.3
-     - +9.1
+     - +6,731.7
+     - +4.4
      - 0
-     - -13.6
+     - -13.9
 
-The groups' egress and scan outputs are padded at the top to 20 ps of hold at FF, since flat
-timing counts their budget from the register nearest the chip's mean clock, about 10 ps later
-at FF than the top's own reference; without that they read +0.1 ps flat (run 29). The flat
-setup at SS is set inside the groups, from a ring register into the pacer's token count
-(+27.5 ps in ``u_group_2``).
+The worst flat hold at FF is the top's ingress input ``ing0_data[72]`` into
+``u_ingress_0.beat_data[72]`` (+4.4 ps), whose budget counts from the chip's mean clock arrival,
+and the worst flat setup at SS lies inside the groups, from one token register of the pacer to
+another (+26.9 ps in ``u_group_2``). The top's own worst setup is ``eg3_ready`` into
+``u_group_3`` (+65.7 ps).
 
 Crosstalk
 ---------
@@ -635,21 +635,21 @@ What rests on estimates
 - The kit's technology LEF has no antenna rules, so the abstracts carry no antenna values and
   the antenna check did not apply (run 20).
 
-Open items as of run 30
+Open items as of run 36
 -----------------------
 
-- The project's pending list is empty: runs 29 and 30 passed the sign-off of both levels and
-  every own check.
+- The project's pending list is empty (Froghopper-TSR release notes, Release 2.2, gives the
+  sign-off runs of this release).
 - Crosstalk is not timed (see Crosstalk).
-- The groups' clocks run 13.1 to 28.6 ps late at SS against the top's registers, against the
-  48.8 ps that the plan allows (see Balance of the groups).
+- The groups' clocks run 8.0 to 26.3 ps late at SS against the top's registers, against the
+  48.8 ps that the plan allows (see Balance of the groups, run 36).
 - DRC ran on the sign-off's draw of windows only (392 of the top's 1,960 and 44 of the
   partition's 216).
 - The hand-off leaves some comparisons undone: the GDS is not compared with the final DEF shape
   by shape, the views have been read back by the same timer only and not compared with flat
   timing, and the SPEF read-back checks annotation, not values (Hand-off to chip integration,
   section What is not checked).
-- No fix has yet been made on the spare cells (see Spare cells).
+- No fix has been made on release 2.2's spare cells (see Spare cells).
 
 PCR offset (release 1.2)
 ------------------------

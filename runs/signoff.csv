@@ -1,20 +1,21 @@
 name,figure,value
-froghopper_tsr,bench_cycles,18101
+froghopper_tsr,bench_cycles,25159
 froghopper_tsr,bench_cycles_per_packet,12
+froghopper_tsr,bench_cycles_per_packet_one_link,12
 froghopper_tsr,bench_header_to_word0_cycles,26
 froghopper_tsr,cell_area_um2,1919.11
 froghopper_tsr,core_area_um2,189744
 froghopper_tsr,die_area_um2,192269
-froghopper_tsr,excepted_endpoints,1186
+froghopper_tsr,excepted_endpoints,1190
 froghopper_tsr,exceptions,9
-froghopper_tsr,hold_slack_ns,0.010136
+froghopper_tsr,hold_slack_ns,0.007929
 froghopper_tsr,max_delays_ns,10.9766
 froghopper_tsr,period_ns,0.976562
 froghopper_tsr,power_mw,342.617
-froghopper_tsr,setup_slack_ns,0.094279
+froghopper_tsr,setup_slack_ns,0.065704
 froghopper_tsr,synth_cells,7249
 froghopper_tsr,timed_endpoints,16386
-froghopper_tsr,wire_length_um,305013
+froghopper_tsr,wire_length_um,362202
 froghopper_tsr_eco,bench_cycles,18101
 froghopper_tsr_eco,bench_cycles_per_packet,12
 froghopper_tsr_eco,bench_header_to_word0_cycles,26
@@ -31,8 +32,9 @@ froghopper_tsr_eco,setup_slack_ns,0.094279
 froghopper_tsr_eco,synth_cells,7249
 froghopper_tsr_eco,timed_endpoints,16386
 froghopper_tsr_eco,wire_length_um,305013
-service_group,bench_cycles,18101
+service_group,bench_cycles,25159
 service_group,bench_cycles_per_packet,12
+service_group,bench_cycles_per_packet_one_link,12
 service_group,bench_header_to_word0_cycles,26
 service_group,cell_area_um2,4005.94
 service_group,core_area_um2,18835.8
