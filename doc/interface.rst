@@ -650,7 +650,10 @@ Test ports
 ----------
 
 ``scan_en`` and ``test_mode`` are low in functional operation. With ``test_mode`` high the
-reset synchronizers are bypassed, so scan patterns control every reset directly.
+reset synchronizers are bypassed, so scan patterns control every reset directly, and
+``ingN_ready`` is low from the first ``clk`` edge after ``rst_n`` falls, and ``awready``,
+``wready``, ``arready``, ``bvalid`` and ``rvalid`` from the first ``aclk`` edge after
+``aresetn`` falls.
 ``scan_out`` is low until scan chains are stitched in the layout.
 
 Contention

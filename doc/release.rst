@@ -1,6 +1,149 @@
 Froghopper-TSR release notes
 ============================
 
+Release 2.2
+-----------
+
+Release 2.2 lays both levels out again from an RTL that holds two changes:
+
+- Release 2.1's null packets: a packet with input PID 0x1FFF is a miss in every group that no
+  group counter counts (Froghopper-TSR interface, Null packets), now in the RTL, the model and
+  the bench, where release 2.1 had it as a patch and a metal-only ECO.
+- A lone saturated ingress link gets a bus slot every 12 cycles, as the requirements ask, where
+  release 2.1 gave it one every 13. A port also asks for its next slot in the cycle in which it
+  accepts beat 11 with eop and without sop. If the other port does not ask then, ready stays
+  high for one more cycle, and if no sop beat is accepted in it the slot is given back, one
+  cycle later for the other port than without the held slot (Froghopper-TSR interface,
+  Acceptance and the shared bus, and two new contention rows).
+
+Release 2.2 is signed off by one ``make signoff`` from a clean clone of commit 862e7e0 (run 37),
+with the locked limits compared: SIGNOFF PASS on ``service_group`` and ``froghopper_tsr``, and
+every own check passing, flat timing at SS and FF in both modes included. ``make handoff`` then
+wrote and read back every view. The layouts are the same bytes as run 36's. CI passed 7 of 7 steps in
+792 s in a fresh clone of commit b4bd58c, whose sources are 862e7e0's, with an empty ``HOME``.
+
+What changed since release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: ``ingress_port`` asks at its last beat, ``ingress_merge`` gives an unused slot back two
+  cycles after its grant (one new register pair, ``offered``). Release 2.1's patch is folded in.
+- Interface: the Acceptance section states each case at the ports edge by edge, and the gaps
+  that a reader had to guess are closed: a valid stays high until its beat is accepted; stray
+  beats are outside the alternation; a sop inside a packet is not counted; an invalid channel
+  leaves its entry alone; when egress can take a packet, where the round robin starts, and when
+  a master-time step reaches the buckets; a bound of 8 cycles from a channel becoming eligible
+  to its word 0; a master-time pulse near the release of ``rst_n``; no address while a read
+  runs; SLVERR for reading a write-only register; what "before the write was issued" means and
+  what a table read returns around lookups; when the AXI readies fall in a core reset; and
+  contention rows for ``CAP``, ``RATE`` and ``DEPTH`` writes.
+- Bench: ``single_link`` (each link alone for 160 packets, every sop 12 cycles after the last,
+  and the contention rows at their cycles), a lone phase in ``workload`` that prints
+  ``cycles_per_packet_one_link``, and ``reset_bypass`` (``test_mode`` high, every ready and
+  valid of a domain low from the first edge of its reset, with traffic and accesses on their
+  way). Three planted faults of the top stand for them, and the three null faults now plant in
+  the RTL.
+- Equivalence: both top configurations hold ``scan_en`` low alone, so the netlist is proved with
+  ``test_mode`` free; release 2.0's and 2.1's tops were rebuilt at commit f009de6 and proved so
+  too (run 35).
+- Flow: the top has a sixth coverage group of spare cells, and the partition takes an SRAM's
+  clock back a level while its lead at SS, estimated before routing, is over 30 ps (run 36,
+  Froghopper-TSR plan, Clock schedule).
+- Build: ``make signoff``, ``make handoff`` and CI no longer run release 2.1's ECO. Its files
+  stay in ``eco/`` and ``signoff/*_eco.toml`` and run at commit f009de6.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, 2.1 (run 33)
+     - partition, 2.2 (run 36)
+     - top, 2.1 (run 33)
+     - top, 2.2 (run 36)
+   * - setup at SS / hold at FF
+     - +30.1 / +9.1 ps
+     - +31.5 / +9.0 ps
+     - +94.3 / +10.3 ps
+     - +65.7 / +8.3 ps
+   * - cells, final
+     - 22,823
+     - 22,751
+     - 13,235
+     - 13,297
+   * - hold buffers
+     - 475
+     - 578
+     - 1,891
+     - 1,609
+   * - SLVT share, final netlist
+     - 7.9%
+     - 6.9%
+     - 2.4%
+     - 3.7%
+   * - power (assumed macro power)
+     - 41.9 mW
+     - 41.9 mW
+     - 342.7 mW
+     - 343.3 mW
+   * - static drop, VDD / VSS
+     - 0.32 / 0.29%
+     - 0.46 / 0.25%
+     - 1.89 / 2.38%
+     - 1.89 / 2.38%
+   * - mutants caught, all / control
+     - 30 / 20
+     - 30 / 20
+     - 30 / 20
+     - 30 / 20 (run 37; 30 / 19 in run 36)
+   * - planted faults caught
+     - 10 of 10
+     - 10 of 10
+     -
+     - 3 of 3
+   * - bus cycles a packet, one link / both
+     -
+     -
+     - 13 / 12
+     - 12.000 / 12.000
+
+Flat timing over all eight instances passed in both modes at SS and FF (run 36): setup +26.9
+ps at SS, hold +8.9 ps at SS and +4.4 ps at FF, against release 2.1's +7.4 ps. The worst hold
+at FF is now the top's ingress input ``ing0_data[72]`` into ``u_ingress_0.beat_data[72]``,
+whose budget counts from the chip's mean clock arrival. Setup at the top fell from +94.3 to
++65.7 ps, on ``eg3_ready`` into ``u_group_3``. The sum of the two levels' static drop is 2.35%
+on VDD and 2.63% on VSS, against 3%. The SRAM clocks lead the partition's registers by 10.9 to
+32.4 ps at SS and 3.4 to 12.6 ps at FF, and the groups' clocks lie within 26.3 ps of the top's
+registers (``make clock-check``).
+
+Open items of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flat hold at FF is +4.4 ps, below release 2.0's +9.1 and 2.1's +7.4 ps, on the top's ingress
+  inputs; nothing was done to raise it, since it meets the limit.
+- Mutant 92 (the ring stop's local access in group 7 stuck at taking the flit) cannot be
+  reached from the ports. Run 37 proved it equivalent, but in run 36 the proof was undecided
+  within the check's minute and it survived (19 of 20 in control logic), so the top's control
+  figure depends on that proof finishing.
+- The bench's runs took 46 s of simulation in all at the top (run 36), over the 40 s that the
+  sign-off asks for; it notes this, and gate-level simulation and the mutant check take longer.
+- Valid low inside an ingress packet, which the interface now specifies, is not driven by any
+  bench run. ``reset_bypass`` cannot show a fault in its two cases of accesses on their way,
+  whose outputs are already low, and does not check whether the cut write lands.
+- The pins of both levels moved along their edges with the new netlist (239 of the
+  partition's 367, 858 of the top's 1,077), so the chip's wiring to the top follows the new
+  abstract.
+- The bound of 8 cycles from a channel becoming eligible to its word 0 was worked out from the
+  RTL (five cycles, two more for a master-time step and one for a bank write) and is not
+  measured by the bench.
+- The top's clock tree keeps the builder's 30 ps skew limit. The 60 ps limit planned from run
+  31 was not taken into this layout, which takes only the changes of this release, so the
+  top's hold buffers (1,609) still carry that cause.
+- Release 2.1's open items on the ECO (masks, case 44) belong to commit f009de6. Release 2.0's
+  other open items stand: crosstalk, which nothing times, and DRC run on the sign-off's draw of
+  windows only.
+
 Release 2.1
 -----------
 

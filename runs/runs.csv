@@ -123,3 +123,6 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 36_release_2_2 service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
 36_release_2_2 froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
 36_release_2_2 flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,
+37_release_2_2 service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
+37_release_2_2 froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
+37_release_2_2 flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,
