@@ -74,7 +74,7 @@
       "+test=pcr",
       "+test=pacer",
       "+test=backpressure,reset_bypass",
-      "+test=core_reset",
+      "+test=core_reset,master_time_reset",
       "+test=axi_reset",
       "+test=latency,counter_carry",
       "+test=registers,enqueue_count"

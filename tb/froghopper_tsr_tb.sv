@@ -1229,6 +1229,14 @@ module froghopper_tsr_tb;
   localparam int BRIDGE_WRITE_OFFERED = 3;
   localparam int BRIDGE_READ_OFFERED = 4;
 
+  // 17. MASTER TIME ACROSS A CORE RESET
+  // Clk edges are counted from the fall of rst_n: edge 0 is the last one before it, edge 1 the first
+  // with rst_n low. The release follows edge MASTER_RESET_EDGES.
+  localparam int MASTER_RESET_EDGES = 20;
+  localparam int MASTER_READ_EDGE = 14;          // MASTER_TIME read offered, held until the bridge takes it
+  localparam int MASTER_LEAD_EDGES = 10;
+  localparam int MASTER_PULSES_AFTER = 3;
+
   // TEST SEQUENCES
   class tsr_bench;
 
@@ -3760,12 +3768,98 @@ module froghopper_tsr_tb;
       check_counters();
     endtask
 
+
+    function automatic void check_master_time(string name, string when, int id, logic [31:0] expected);
+      if (axi_resp_of[id] !== OKAY || axi_data_of[id] !== expected)
+        fail($sformatf("master time, %s: MASTER_TIME %s read %0d (%h, response %b), expected %0d", name, when,
+                       axi_data_of[id], axi_data_of[id], axi_resp_of[id], expected));
+    endfunction
+
+
+    // One core reset with mclk_sync sampled high at 'pulses' edges from edge 'first', 'spacing' apart,
+    // and the automatic pulses on from edge stream_from to edge stream_to. Requests are made two edges
+    // ahead, because the pulse generator drives mclk_sync at the next edge and the RTL samples it one later.
+    task automatic master_time_case(string name, int first, int pulses, int spacing, int stream_from = 0,
+                                    int stream_to = -1);
+      int start = -MASTER_LEAD_EDGES;
+      int early_read, late_read, count_read;
+      longint taken;
+
+      if (first - 2 < start)
+        start = first - 2;
+      if (stream_from <= stream_to && stream_from < start)
+        start = stream_from;
+
+      for (int edge_number = start; edge_number <= MASTER_RESET_EDGES; edge_number++) begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        if (edge_number + 2 >= first && (edge_number + 2 - first) % spacing == 0
+            && (edge_number + 2 - first) / spacing < pulses)
+          mclk_requests++;
+        if (edge_number == stream_from && stream_from <= stream_to)
+          mclk_auto = 1;
+        if (edge_number == stream_to)
+          mclk_auto = 0;
+        if (edge_number == 0)
+          rst_n = 0;
+        if (edge_number == MASTER_READ_EDGE)
+          early_read = axi_submit(AXI_READ, reg_addr(TOP, T_MASTER_TIME), 0, 0);
+      end
+      rst_n = 1;
+
+      // read at the release and later
+      wait (axi_completed > early_read);
+      taken = last_ar_accept - core_release_cycle / 2;
+      check_master_time(name, "at the release", early_read, 0);
+      if (taken > 4)
+        fail($sformatf("master time, %s: read offered during rst_n taken %0d aclk cycles after the release", name, taken));
+      wait_cycles(40);
+      late_read = axi_submit(AXI_READ, reg_addr(TOP, T_MASTER_TIME), 0, 0);
+      wait (axi_completed > late_read);
+      check_master_time(name, "40 cycles after the release", late_read, 0);
+
+      // count from zero
+      pulse_master_clock(MASTER_PULSES_AFTER);
+      count_read = axi_submit(AXI_READ, reg_addr(TOP, T_MASTER_TIME), 0, 0);
+      wait (axi_completed > count_read);
+      check_master_time(name, $sformatf("after %0d pulses", MASTER_PULSES_AFTER), count_read, MASTER_PULSES_AFTER);
+    endtask
+
+
+    task automatic test_master_time_reset();
+      int resets = 0;
+      start_up();
+      mclk_auto = 0;
+      wait_cycles(20);
+
+      // one pulse, swept across the fall
+      for (int position = -6; position <= 6; position++) begin
+        master_time_case($sformatf("pulse at clk edge %0d of the fall", position), position, 1, 2);
+        resets++;
+      end
+
+      // pulses deep in the reset
+      master_time_case("pulses at clk edges 8, 10 and 12 of the fall", 8, 3, 2);
+      resets++;
+
+      // The automatic pulses come every other cycle, so between the two phases every edge from -28 to 7
+      // has a pulse sampled at it.
+      mclk_period = 2;
+      master_time_case("automatic pulses on at clk edge -30, off at 6", 0, 0, 2, -30, 6);
+      master_time_case("automatic pulses on at clk edge -29, off at 6", 0, 0, 2, -29, 6);
+      resets += 2;
+      if (!$value$plusargs("mclk_period=%d", mclk_period))
+        mclk_period = 100;
+      note($sformatf("master time: %0d core resets, MASTER_TIME read at each release and after %0d pulses", resets,
+                     MASTER_PULSES_AFTER));
+    endtask
+
   endclass
 
   tsr_bench bench;
 
   // RUN
-  // +test= names one test, or several separated by commas, which run one new_entry the other in one
+  // +test= names one test, or several separated by commas, which run one after the other in one
   // simulation. Each starts with both resets. A test that fails ends the run.
   string tests[$];
 
@@ -3856,6 +3950,7 @@ module froghopper_tsr_tb;
         "null_packets": bench.test_null_packets();
         "single_link": bench.test_single_link();
         "reset_bypass": bench.test_reset_bypass();
+        "master_time_reset": bench.test_master_time_reset();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (tests.size() > 1)
