@@ -1,6 +1,58 @@
 Froghopper-TSR release notes
 ============================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's design with one more bench test. The RTL, the constraints and the
+layout scripts are unchanged, and the final DEFs of both levels are the same bytes as those of
+release 2.2 rebuilt on this machine (run 38).
+
+The master-time count starts from 0 when the core reset ends (Froghopper-TSR interface, Master
+time). The ``core_reset`` run read ``MASTER_TIME`` with one step of slack either way for the
+pulses and traffic around the reset, so a step register that kept a pulse through the reset
+passed every run. The new test ``master_time_reset``, joined to that run as
+``+test=core_reset,master_time_reset``, resets the core 16 times with no traffic: one pulse
+sampled at each ``clk`` edge from six before the fall of ``rst_n`` to six after it, three pulses
+deep in the reset, and pulses every other cycle running into it in both phases. At each release
+``MASTER_TIME`` must read exactly 0, again 40 cycles later, and exactly 3 after three pulses. The
+top's sign-off plants that fault (``master_time_step_not_reset.patch``) and catches it in this
+run.
+
+Release 2.3 is signed off by one ``make signoff`` from a clean clone of commit a191b1c (run 39):
+SIGNOFF PASS on ``service_group`` and ``froghopper_tsr``, and every own check passing.
+``make handoff`` then wrote and read back every view. Every figure of release 2.2 stands, with
+these changes at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, 2.2 (run 36)
+     - top, 2.3 (run 39)
+   * - planted faults caught
+     - 3 of 3
+     - 4 of 4
+   * - mutants caught, all / control
+     - 30 / 19 (30 / 20 in run 37)
+     - 30 / 20
+   * - simulation time of the bench's runs
+     - 46 s
+     - 33.9 s (35.2 s at the partition)
+
+The simulation time moves with the machine's load: CI, which ran beside run 39, took 47 s at the
+top and 50 s at the partition, and run 38 took 46.2 s and 40.6 s.
+
+Open items of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.2's open items stand, since no RTL or layout changed.
+- ``master_time_reset`` places no pulse in the three cycles after ``rst_n`` rises, where the
+  count may or may not take it, gives its pulses after the release two cycles apart, and no run
+  reaches the wrap of the 32-bit count (``counter_carry`` moves it by 65,540).
+- The partition's bench runs ``core_reset`` alone, without ``master_time_reset``, because its
+  planted faults name that run. The master-time counter lies in the top.
+
 Release 2.2
 -----------
 

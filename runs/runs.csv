@@ -126,3 +126,9 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area
 37_release_2_2 service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
 37_release_2_2 froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
 37_release_2_2 flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,
+38_release_2_2_rebuilt service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
+38_release_2_2_rebuilt froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
+38_release_2_2_rebuilt flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,
+39_release_2_3 service_group,service_group,sign-off,31.5,0.0,9.0,,0,4003.8
+39_release_2_3 froghopper_tsr,froghopper_tsr,sign-off,65.7,0.0,8.3,,0,1913.6
+39_release_2_3 flat,froghopper_tsr flat,final,26.9,0.0,4.4,,,

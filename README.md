@@ -9,16 +9,19 @@ each.
 
 <img src="doc/images/froghopper_tsr.png" height="420" alt="final top level"> <img src="doc/images/service_group.png" width="360" alt="final service group">
 
-The pictures are release 2.2's final layouts (run 36). `doc/images/service_group_spares.png`
+The pictures are release 2.2's final layouts (run 36), which release 2.3 keeps. `doc/images/service_group_spares.png`
 and `doc/images/froghopper_tsr_spares.png` mark every spare cell of each level, and
 `doc/images/service_group_eco.png` is release 2.1's partition with the 26 spare cells that its
 ECO took in red (run 33, drawn by `make images-eco` at commit f009de6).
 
-**Release 2.2 is signed off.** One `make signoff` from a clean clone of commit 862e7e0
-(run 37) laid out both levels and gave SIGNOFF PASS on `service_group` and `froghopper_tsr`,
+**Release 2.3 is signed off.** One `make signoff` from a clean clone of commit a191b1c
+(run 39) laid out both levels and gave SIGNOFF PASS on `service_group` and `froghopper_tsr`,
 with the locked limits compared, and every own check passed, flat timing at SS and FF in both
-modes included. `make handoff` wrote and read back every view. The layouts are the same bytes as
-run 36's.
+modes included. `make handoff` wrote and read back every view. Release 2.3 is release 2.2's
+design with one more bench test, `master_time_reset`, which checks that the master-time count
+starts from exactly 0 after a core reset, whichever `clk` edge a pulse of `mclk_sync` met around
+the reset (Froghopper-TSR interface, Master time). Its layouts are the same bytes as release 2.2's
+rebuilt on this machine (run 38).
 
 Release 2.2 lays both levels out again from an RTL that holds two changes. Release 2.1's null
 packets (PID 0x1FFF, a miss in every group that no group counter counts) are now in the RTL, the
@@ -38,7 +41,7 @@ release 2.0 at 4779ce8 (tag `v2.0`); release 1.2 at 3915948 (tag `v1.2`); releas
 
 ## Targets and results
 
-Release 2.2's figures, from run 36, repeated by run 37 from a clean clone with the same layouts.
+Release 2.2's figures, from run 36, repeated by run 37 from a clean clone with the same layouts, and by runs 38 and 39 (release 2.3) on a new machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,8 +61,8 @@ Release 2.2's figures, from run 36, repeated by run 37 from a clean clone with t
 | scan chains | at most 300 flops, one domain, one level | 20 chains of 271 or 272 flops in each group, 16 top chains of 171 to 178, spare flops on none | 36 (`make checks`, scan shift simulation) |
 | spare cells | within reach of every register (the plan's figure) | every register within 30 um (partition, farthest 21.4 um) and 60 um (top, farthest 54.1 um) of a spare flop | 36 (`make check-spares`) |
 | line and branch coverage | at least 90% | top 100% and 100%, partition 100% and 100% | 36 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 20 | 37 (run 36: top 30 and 19, mutant 92 undecided) |
-| planted faults | each caught | partition 10 of 10, top 3 of 3 | 36 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 20 | 39 (runs 36 and 38: top 30 and 19, mutant 92 undecided) |
+| planted faults | each caught | partition 10 of 10, top 4 of 4 | 39 |
 | gate-level simulation | every test, every start | all 24 items at each level | 36 |
 | outline of the partition | 19,445 to 19,446 um2 | 170.262 x 114.21 um = 19,445.6 um2 | 36 |
 
@@ -102,8 +105,8 @@ which is the project's sign-off.
 - `bash .ci/run` is the test command: the sign-off's lock, design, bench, coverage and
   mutant checks at both levels, the partition's flow through placement with its equivalence
   proof, floorplan and spare-cell checks, the top's synthesis, and the early sign-off of both
-  levels. It passed 7 of 7 steps in 792 s (13.2 minutes) in a fresh clone of commit b4bd58c
-  with an empty HOME, after run 37, against the 20 minutes aimed at.
+  levels. It passed 7 of 7 steps in 873 s (14.6 minutes) in a fresh clone of commit a191b1c
+  with an empty HOME, beside run 39, against the 20 minutes aimed at.
 - `make final-service_group`, `make final-froghopper_tsr` build each level to GDS, through
   each level's ECO stage on the routed database (`make eco-LEVEL`); `make place-LEVEL` stops
   at placement. Each level reaches GDS in about 3 minutes here.
@@ -114,7 +117,7 @@ which is the project's sign-off.
   (`clock-check`), flat timing with the budget table (`flat-timing`, and `make budget-table`
   for the table), and the hold buffers of each level by class (`hold-buffers`).
 - `make signoff` rebuilds every level to GDS, runs the sign-off of each level and the own
-  checks. Its misses are the next work. With `make handoff` it took 71 minutes from a clean clone in run 37.
+  checks. Its misses are the next work. With `make handoff` it took 74 minutes from a clean clone in run 39.
 - `make handoff` writes and reads back the hand-off views; `make test-handoff` shows each
   read-back failing on a bad input. `make images images-spares` draws the pictures.
 
@@ -122,13 +125,13 @@ Build results go to `build/`, which is not committed.
 
 ## Status
 
-Release 2.2 is signed off (run 37). `signoff/pending` is empty. Open, with figures and causes
+Release 2.3 is signed off (run 39). `signoff/pending` is empty. Open, with figures and causes
 in the release notes: flat hold at FF +4.4 ps, below release 2.0's +9.1 ps, on the top's ingress
 inputs; the top's setup +65.7 ps against release 2.0's +94.3 ps; the pins of both levels moved
 along their edges with the new netlist; no bench run drives valid low inside an ingress packet;
 the 8-cycle bound from a channel becoming eligible to its word 0 is worked out from the RTL, not
-measured; the bench's runs take 46 s against the 40 s the sign-off asks for; the top's clock tree
+measured; the bench's runs took 33.9 s in run 39 but 46 s in run 38 and 47 s in CI, against the 40 s the sign-off asks for; the top's clock tree
 keeps the builder's 30 ps skew limit (the 60 ps limit of run 31 was not taken into this layout);
-and release 2.0's open items: crosstalk, which nothing times, and DRC run on the sign-off's draw
+`master_time_reset` places no pulse in the three cycles after `rst_n` rises; and release 2.0's open items: crosstalk, which nothing times, and DRC run on the sign-off's draw
 of windows only. `runs/` holds the run table (`runs/runs.csv`) and a record of each run that
 decided something. The tools, their versions and the step each runs are in `tools/README.rst`.
